@@ -1,0 +1,417 @@
+Rhea-RAST plan
+==============
+
+Rhea-RAST is the triangle setup and hierarchical edge rasterizer of one of the
+two raster engines of a desktop GPU. It takes one triangle every 4 cycles,
+sets up its edges, depth plane and bounding box, walks the covered 32x16
+windows in ladder order and hands each 8x8 block to one of eight identical
+tiles. A tile tests 64 sample positions per cycle and streams one sample plane
+per beat to the shader cluster it faces. The target is ASAP7 at 1.06 GHz
+(943 ps) at SS, 0.63 V, 100 C with 5% OCV, with hold also checked at FF.
+
+What the ports and registers show is in the interface note. This note is the
+specification of how the block produces it. The edge sign test and the walk
+order follow "An Efficient Rasterization Unit With Ladder Start Tile Traversal
+in 3-D Graphics Systems" (Lai and Chung, IEEE Transactions on Magnetics 50(7),
+2014), Sections IV-A and IV-B.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Placed
+     - Synthesized cells
+   * - tile
+     - ``rast_tile``
+     - 8 times, ``u_tile0`` to ``u_tile7``
+     - at most 54,000 (estimate 27,000)
+   * - top
+     - ``rhea_rast``
+     - once, with three SRAMs
+     - at most 35,000 (estimate 17,500)
+
+The tile is a hardened partition with its own abstract, timing views and GDS.
+The top instantiates it with no parameter override. ``LANES`` in ``rast_tile``
+sets the number of coverage lanes, 32 or 64.
+
+Data flow
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Instance
+     - Clock
+     - Job
+   * - input stage
+     - ``u_input``
+     - ``clk``
+     - registers ``tri_data`` at the pin and paces acceptance to one every 4 cycles
+   * - vertex queue
+     - ``u_vq``, ``u_vq_ram``
+     - ``clk``
+     - 64 triangles in one 64x256 SRAM, with a bypass and a configuration epoch bit per entry
+   * - setup
+     - ``u_setup``
+     - ``clk``
+     - area, culling, clipped box, reciprocal, depth plane; one triangle every 4 cycles
+   * - primitive buffer
+     - ``u_pb``, ``u_pb_ram0``, ``u_pb_ram1``
+     - ``clk``
+     - 64 records of 512 bits in two 64x256 SRAMs
+   * - walker
+     - ``u_walker``
+     - ``clk``
+     - forms the edges and descriptor, walks 32x16 windows in ladder order
+   * - dispatch
+     - ``u_dispatch``
+     - ``clk``
+     - block commands and descriptors to the tiles, with credits
+   * - registers
+     - ``u_regs``
+     - ``reg_clk``
+     - AXI4-Lite registers
+   * - clocks and resets
+     - ``u_clocks``
+     - ``clk``
+     - divider, clock muxes, reset synchronizers and reset tree
+   * - tiles
+     - ``u_tile0`` to ``u_tile7``
+     - ``clk``
+     - origin stage, coverage lanes, depth range, output queue
+
+Arithmetic
+----------
+
+The coverage rules are those of the interface note. This section fixes the
+widths and the depth computation, which the reference model and the RTL share
+bit for bit.
+
+Widths. Coordinates are 24 bits, so ``Ak`` and ``Bk`` fit 25-bit signed. Any
+edge value at a point of the screen is below 2^49 in magnitude, and with the
+fill-rule or conservative term folded in (below) it fits 51-bit signed.
+``area2`` fits 50-bit signed.
+
+Folded constants. The walker forms, for each edge, a constant ``Fk`` such that
+a sample at (X, Y) is inside edge k exactly when ``Ak*X + Bk*Y + Fk >= 0``:
+
+* normal mode: ``Fk = Ck - 1 + tk``, where ``tk`` is 1 for a top-left edge;
+* conservative mode: ``Fk = Ck + 128*(|Ak| + |Bk|)``, and the sample point is
+  the pixel center.
+
+Block values. At the block origin ``(2048*bx, 2048*by)`` the value is
+``Gk = Fk + 2048*(Ak*bx + Bk*by)``. Inside a block every sample offset changes
+an edge by less than 2^36, so a tile may saturate ``Gk`` to 38-bit signed
+before its lanes without changing any sign.
+
+Reciprocal. Setup forms ``a = |area2|``, 1 to 2^50 - 1.
+
+1. ``k`` is the bit length of ``a`` minus one, and ``M = a << (49 - k)`` has
+   its top bit at bit 49.
+2. ``m = M[49:26]``, 24 bits, 2^23 to 2^24 - 1.
+3. ``i = m[22:15]`` indexes a 256-entry table of 16-bit seeds,
+   ``T[i] = floor((2^26 / (512 + 2*i + 1) + 1) / 2)``, that is 2^25 / (256 + i
+   + 0.5) rounded to nearest.
+4. One Newton step: ``p = m * T[i]``, ``d = 2^39 - p`` (signed),
+   ``R = (T[i] << 8) + ((T[i] * d) >>> 31)``, with ``>>>`` an arithmetic shift
+   that rounds toward minus infinity.
+
+``R`` approximates ``2^47 / m`` with a relative error below 2^-17 over every
+``m``, which the reference model checks exhaustively, and ``1/a`` is
+approximately ``R * 2^(-24-k)``.
+
+Depth plane. With ``dzk = zk - z0`` (33-bit signed):
+
+* ``Nx = dz1*dy2 - dz2*dy1`` and ``Ny = dz2*dx1 - dz1*dx2``, 59-bit signed
+* ``Gx = (s * Nx * R) >>> (8 + k)`` and likewise ``Gy``, the gradients in units
+  of 2^-8 depth per pixel
+* steep, when ``|Gx| >= 2^36`` or ``|Gy| >= 2^36``; a steep triangle carries
+  ``Gx = Gy = ZO = 0`` and error exponent 0
+* ``ZO = ((z0 << 16) - Gx*x0 - Gy*y0) >>> 16``, the plane at the screen
+  origin in whole depth units, 47-bit signed
+
+Error bound. The computed plane differs from the exact one, at any point of a
+block that meets the box, by less than ``2^e`` depth units, where
+``e = 3 + max(gx + wx - 24, gy + wy - 24, wx - 8, wy - 8, 0)``, ``gx`` and
+``gy`` are the bit lengths of ``|Gx|`` and ``|Gy|``, and ``wx`` and ``wy`` are the
+bit lengths of ``pxmax - pxmin + 16`` and ``pymax - pymin + 16`` for the
+unclipped pixel box. The four terms bound the gradient error and the rounding
+of each gradient over the distance from vertex 0, and the last unit covers the
+rounding of ``ZO``. ``e`` is at most 33.
+
+Tile depth range. In units of 2^-8 depth, for block (bx, by):
+
+* ``zb = (ZO << 8) + 8*(Gx*bx + Gy*by)``
+* ``lo = zb + min(0, 8*Gx) + min(0, 8*Gy) - 2^(e+8)``
+* ``hi = zb + max(0, 8*Gx) + max(0, 8*Gy) + 2^(e+8)``
+* ``min = clamp(lo >>> 16)`` and ``max = clamp(hi >>> 16)``, where ``clamp``
+  limits to ``[zmin >> 8, zmax >> 8]``
+
+For a steep triangle ``min = zmin >> 8`` and ``max = zmax >> 8``. The plane
+values at the block's four corners bound it over the block, so every covered
+sample's depth lies in the range. ``zb`` fits 57-bit signed.
+
+Primitive buffer record
+-----------------------
+
+Setup writes one 512-bit record a triangle. Bit 0 of the record is bit 0 of
+``u_pb_ram0``; bits 256 to 511 are in ``u_pb_ram1``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - ``[143:0]``
+     - x0, y0, x1, y1, x2, y2, 24 bits each in that order
+   * - ``[144]``
+     - orientation, 1 when ``area2 < 0``
+   * - ``[208:145]``
+     - clipped pixel box: x first, x last, y first, y last, 16 bits each
+   * - ``[224:209]``
+     - tag
+   * - ``[226:225]``
+     - MSAA mode (3 stored as 2)
+   * - ``[227]``
+     - conservative
+   * - ``[259:228]``
+     - SAMPLE_POS
+   * - ``[306:260]``
+     - ``ZO``, 47-bit signed
+   * - ``[343:307]``
+     - ``Gx``, 37-bit signed
+   * - ``[380:344]``
+     - ``Gy``, 37-bit signed
+   * - ``[386:381]``
+     - error exponent ``e``
+   * - ``[387]``
+     - steep
+   * - ``[411:388]``
+     - ``zmin >> 8``
+   * - ``[435:412]``
+     - ``zmax >> 8``
+   * - ``[511:436]``
+     - zero
+
+Descriptor
+----------
+
+The walker's load stage forms ``Ak``, ``Bk`` and ``Fk`` from the record and
+sends the descriptor to the tiles in two beats of 280 bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Beat
+     - Bits
+     - Field
+   * - 0
+     - ``[100:0]``
+     - edge 0: A (25), B (25), F (51), from bit 0 up
+   * - 0
+     - ``[201:101]``
+     - edge 1
+   * - 0
+     - ``[217:202]``
+     - tag
+   * - 0
+     - ``[219:218]``
+     - MSAA mode
+   * - 0
+     - ``[220]``
+     - conservative
+   * - 0
+     - ``[252:221]``
+     - SAMPLE_POS
+   * - 0
+     - ``[276:253]``
+     - ``zmin >> 8``
+   * - 1
+     - ``[100:0]``
+     - edge 2
+   * - 1
+     - ``[147:101]``
+     - ``ZO``
+   * - 1
+     - ``[184:148]``
+     - ``Gx``
+   * - 1
+     - ``[221:185]``
+     - ``Gy``
+   * - 1
+     - ``[227:222]``
+     - ``e``
+   * - 1
+     - ``[228]``
+     - steep
+   * - 1
+     - ``[252:229]``
+     - ``zmax >> 8``
+
+Unlisted bits are zero.
+
+Block command
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - ``[0]``
+     - kind: 0 block, 1 triangle end
+   * - ``[13:1]``
+     - bx
+   * - ``[26:14]``
+     - by
+   * - ``[29:27]``
+     - first column of the block inside the clipped box
+   * - ``[32:30]``
+     - last column
+   * - ``[35:33]``
+     - first row
+   * - ``[38:36]``
+     - last row
+
+A triangle end carries zeros in the other fields.
+
+Tile ports
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     - core clock from the top's tree
+   * - ``rst_n``
+     - in
+     - 1
+     - synchronous reset from the top's reset tree, registered at the tile input
+   * - ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - in, in, out
+     - 1, 8, 8
+     - scan
+   * - ``desc_valid``, ``desc_beat``, ``desc_data[279:0]``
+     - in
+     - 1, 1, 280
+     - descriptor beat, beat 0 then beat 1 in the next cycle
+   * - ``desc_credit``
+     - out
+     - 1
+     - one descriptor entry freed
+   * - ``cmd_valid``, ``cmd_data[38:0]``
+     - in
+     - 1, 39
+     - block command
+   * - ``cmd_credit``
+     - out
+     - 1
+     - one block queue entry freed
+   * - ``out_valid``, ``out_ready``, ``out_data[159:0]``
+     - out, in, out
+     - 1, 1, 160
+     - output stream, registered at the pins
+
+Every tile input is registered at the pin and every output comes from a
+register. The top holds 8 descriptor credits and 16 command credits for each
+tile. The tile returns a command credit when a command leaves its block queue,
+and a descriptor credit when a triangle end leaves its origin stage.
+
+Walker
+------
+
+The walker holds one record at a time and prefetches the next. For each
+triangle it visits the rows of 32x16 windows that meet the clipped box, top to
+bottom. A window holds four 16x8 regions, and a region is rejected when one
+edge is negative at all four of its corners. Corner values are kept to 28 bits
+and rounded outward, so a region is rejected only when it lies outside. In each
+row the walker goes right from the start window until it passes the right
+bound or the box, then left from the start until the left bound or the box,
+then down. The next row starts below the previous row's bound. When that
+window is rejected, the walker steps inward along the previous row's span
+until a window is accepted or the span is exhausted; those cycles are counted
+in the throughput run. The walk ends after the box's last row.
+
+Dispatch
+--------
+
+Block (bx, by) goes to tile ``(bx mod 4) + 4*(by mod 2)``, so a window holds
+one block of each tile. Blocks of an accepted region that lie outside the
+clipped box are dropped, and each other block becomes a command carrying its
+first and last covered column and row of the clipped box. Before the first
+block of a triangle, the descriptor goes to each tile whose blocks the box can
+reach, and after the last block a triangle end goes to each of them. A window
+whose tiles lack credits is sent in parts, tile by tile.
+
+Tile
+----
+
+The tile keeps a block queue of 16 commands and a descriptor queue of 8
+entries. The origin stage forms ``Gk`` and the depth range of the block,
+applies the clipped-box rows and columns, and rejects each 4x4 quarter in which
+some edge is negative at all four corners of the quarter's square. The lanes
+then take one quarter per cycle at all four samples (``LANES`` = 64) or two
+samples (``LANES`` = 32), skipping rejected quarters. When the block is done,
+the output queue emits S beats if any sample is covered. A block with no
+accepted quarter costs one origin cycle.
+
+Throughput and latency
+----------------------
+
+At 4x MSAA a tile finishes a fully covered block in 4 lane cycles and emits 4
+beats in 4 cycles, so 8 tiles give 2 blocks per cycle, and an edge block with
+rejected quarters takes fewer lane cycles. The walker offers up to 8 blocks a
+cycle. The bench prints ``FIGURE blocks_per_kcycle`` and ``FIGURE lanes`` in the
+throughput run only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - input stage
+     - 1
+   * - vertex queue bypass
+     - 1
+   * - setup
+     - 14
+   * - primitive buffer write and read
+     - 2
+   * - walker load
+     - 2
+   * - first window
+     - 1
+   * - dispatch, band repeater, tile input
+     - 3
+   * - tile: queue 1, origin 2, four quarters 4, output 1
+     - 8
+   * - total, of 40 allowed
+     - 32
+
+Clocks and resets
+-----------------
+
+``clk`` is the core clock. ``reg_clk`` is ``clk`` through a clock gate
+(``rast_clock_gate``) whose enable is a toggle register, defined as a
+generated clock on the gate's output. The toggle is reset only while both
+resets are asserted, through its own synchronizer on ``clk``. ``scan_mode``
+selects ``scan_clk`` at both roots (``rast_clock_mux``) and ``scan_en`` opens
+every gate through its test enable.
+
+Each reset is asserted asynchronously and released through a two-flop
+synchronizer (``rast_reset_sync``), which ``scan_mode`` bypasses. Every other
+register has a synchronous reset. The synchronized core reset is stretched to
+at least 8 cycles and reaches the top's logic and the tiles through the same
+two register stages, so the top and every tile leave reset in the same cycle.
+Every clock gate's enable includes its domain's reset.
