@@ -246,8 +246,10 @@ approximates the plane with one reciprocal per triangle and widens the range by
 a bound on that approximation. A checker that does not repeat the computation
 can test containment, the clamp, and that ``max - min`` is no larger than the
 exact range of the plane over the block's corners, divided by 256, plus
-``2^(e+1)/256 + 2`` for the error exponent e of the plan; the directed cases
-give exact values.
+``2^(e+1)/256 + 2`` for the error exponent e of the plan. That width test does
+not apply to a steep triangle (plan, Arithmetic), whose blocks all carry
+``floor(zmin/256)`` and ``floor(zmax/256)``. The directed cases give exact
+values.
 
 Registers
 ---------

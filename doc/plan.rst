@@ -115,7 +115,7 @@ Reciprocal. Setup forms ``a = |area2|``, 1 to 2^50 - 1.
    its top bit at bit 49.
 2. ``m = M[49:26]``, 24 bits, 2^23 to 2^24 - 1.
 3. ``i = m[22:15]`` indexes a 256-entry table of 16-bit seeds,
-   ``T[i] = floor((2^26 / (512 + 2*i + 1) + 1) / 2)``, that is 2^25 / (256 + i
+   ``T[i] = floor((2^26 / (512 + 2*i + 1) + 1) / 2)``, that is 2^24 / (256 + i
    + 0.5) rounded to nearest.
 4. One Newton step: ``p = m * T[i]``, ``d = 2^39 - p`` (signed),
    ``R = (T[i] << 8) + ((T[i] * d) >>> 31)``, with ``>>>`` an arithmetic shift

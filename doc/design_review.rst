@@ -1,0 +1,152 @@
+Rhea-RAST design review
+=======================
+
+The plan was reviewed before design work by reading it against the
+requirements and working concrete cases through it. Each row gives a case that
+failed on the plan as first written, its severity, the change that the plan
+now carries, and the testbench run or layout run that shows it. Runs named
+``test=...`` are testbench runs (see the testbench note); the rest are flow
+runs recorded under ``runs/``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1. A walker of one 16x16 window per cycle, spending a cycle on each
+       rejected probe, takes 6 cycles on the 8-block triangle (108.5, 66.75),
+       (128.5, 66.75), (108.5, 86.75), so about 1.3 to 1.8 blocks per cycle
+     - high
+     - 32x16 windows of four 16x8 regions, candidate next windows tested in
+       the same cycle, next record prefetched
+     - ``test=cases`` (case ``review_r1``), ``test=throughput``
+   * - R2. Region tests pass blocks with no covered sample (10.3 dispatched
+       for 8.9 covered), and each costs four lane cycles
+     - high
+     - the origin stage rejects 4x4 quarters outside an edge, lanes skip
+       them, and an empty block costs one origin cycle and no beat
+     - ``test=cases``, ``test=throughput``; the checker fails on any beat of
+       an uncovered block
+   * - R3. Four shared descriptor slots cannot cover a credit round trip of
+       17 to 21 cycles at one triangle every 4 cycles
+     - high
+     - a descriptor queue of 8 entries in every tile, sent only to tiles the
+       box reaches, with per-tile credits
+     - ``test=throughput`` (the R1 triangle shifted across the interleave),
+       ``test=cases``
+   * - R4. The beat needed 172 bits with 32-bit depths
+     - medium
+     - 24-bit depth minimum and maximum rounded outward, 156 bits used
+     - ``test=cases`` (case ``far_corner_depth``, depths 0 and 2^32-1);
+       containment checked on every covered sample in every run
+   * - R5. Exact edge constants do not fit a 400-bit descriptor or a
+       512-bit record
+     - medium
+     - the record keeps vertices and setup results (436 bits), the walker
+       forms A, B and F, and the descriptor goes in two 280-bit beats
+     - ``test=cases`` (case ``shared_edges`` at the coordinate extremes,
+       each sample covered exactly once)
+   * - R6. No reset of the register clock divider works for a core reset
+       alone
+     - high
+     - the toggle is reset only while both resets are asserted, through its
+       own synchronizer on ``clk``
+     - ``test=reset_core`` (AXI read and write across a core reset, one
+       response each, ``reg_phase`` keeps toggling)
+   * - R7. A tile root gate closed in reset blocks the synchronous resets
+       behind it, so ``blk0_valid`` can be 1 after reset
+     - high
+     - every gate enable includes its domain's reset, and the tile's reset
+       input stage and root-gate enable run on the ungated clock
+     - gate-level runs from random and all-ones starts; four-state reset
+       check; ``test=reset_core``
+   * - R8. A register reset or an MSAA write would change triangles already
+       queued
+     - medium
+     - configuration belongs to the triangle from acceptance, through an
+       epoch bit per queue entry and two core copies
+     - ``test=axi``, ``test=reset_reg``
+   * - R9. A reset pulse of two cycles or less lets a tile return a credit
+       after the top's counters restart
+     - medium
+     - the synchronized core reset is stretched to at least 8 cycles, and top
+       and tiles leave reset in the same cycle
+     - ``test=reset_core`` (one-cycle pulse, then a stream that fills every
+       block queue)
+   * - R10. A 55 um band cannot carry about 1,500 wires past the SRAMs
+     - high
+     - a band of about 70 um sized from the cut, SRAM pins facing shared
+       channels, no separate 512-bit bypass, descriptor in two halves
+     - top global route, overflow per layer in the SRAM columns (not yet
+       run)
+   * - R11. The scan swap pushes a tile sized at 58% to 63 to 66%
+     - medium
+     - the tile outline is sized from the area after the swap
+     - floorplan check in CI
+   * - R12. Full load of small triangles keeps tiles only 25% busy, the same
+       work as quarter load
+     - medium
+     - full load is triangles of eight or more covered blocks with every tile
+       at least 95% busy; quarter load is two-block triangles on two tiles
+     - ``test=workload``, ``test=quarter`` print each tile's busy fraction
+   * - R13. An early register clock puts ``reg_clk`` flops 120 to 175 ps
+       before the core flops
+     - medium
+     - the register clock tree is delayed to arrive with the core flops
+     - flat skew report over both clocks (not yet run)
+   * - R14. Power straps at the bump pitch leave M7 spans whose drop is the
+       whole top share
+     - medium
+     - strap pitches and widths derived from the current density, M8 straps
+       well inside the bump pitch, M7 over tiles for power only
+     - the top's IR run with bump sources (not yet run)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1. The scissor only clips the box, so a triangle wider than the
+       scissor covers pixels 100 to 111 when the scissor ends at 99
+     - high
+     - pixels outside the clipped box are never covered; each block command
+       carries the box's first and last column and row, and blocks outside
+       the box are dropped
+     - ``test=cases`` (case ``scissor``), ``test=random +msaa=2``
+   * - S2. A register reset with both epochs in use needs a third
+       configuration copy
+     - high
+     - any configuration change, reset values included, holds ``tri_ready``
+       low until a copy is free
+     - ``test=reset_reg``
+   * - S3. The depth range, rounded outward but computed with an
+       approximate reciprocal, can exclude a sample's depth
+     - high
+     - a bound on the reciprocal and gradient error (exponent ``e``) widens
+       the range before it is clamped and rounded
+     - containment on every covered sample in every run; model self-test;
+       exhaustive reciprocal check
+   * - S4. With both resets asserted, ``reg_clk`` stops before the AXI
+       outputs see a reset edge, so a stale ready completes a handshake
+     - high
+     - every AXI ready and valid output is gated by the register reset
+       synchronizer, which asserts without a clock
+     - ``test=reset_reg`` (both resets in mid-traffic)
+   * - S5. The window below the previous row's bound can be rejected, so the
+       ladder start alone loses the tip of (2,2), (638,2), (320,20)
+     - high
+     - when the ladder start is rejected, the walker steps inward across the
+       previous row's span; a row clipped away by the scissor is scanned
+     - ``test=cases`` (case ``walker_tip``)
