@@ -1,0 +1,103 @@
+// Clock roots, register clock divider and reset tree.
+module rast_clocks (
+  input  wire clk,
+  input  wire rst_n,
+  input  wire reg_rst_n,
+  input  wire scan_clk,
+  input  wire scan_mode,
+  input  wire scan_en,
+  output wire core_clk,
+  output wire reg_clk,
+  output wire reg_phase,
+  output wire core_sync_rst_n,  // asserts without a clock
+  output wire reg_sync_rst_n,   // asserts without a clock
+  output reg  tile_rst_n,
+  output reg  logic_rst_n
+);
+
+  wire       divider_rst_n;
+  wire       divided_clk;
+  reg        phase_q;
+  reg  [3:0] stretch_count_q;
+
+  // CORE CLOCK ROOT
+  rast_clock_mux u_core_root (
+    .clk0    (clk),
+    .clk1    (scan_clk),
+    .select  (scan_mode),
+    .clk_out (core_clk)
+  );
+
+  // REGISTER CLOCK DIVIDER
+  // The toggle is cleared only while both resets are asserted, so reg_clk
+  // keeps running through either reset alone.
+  rast_reset_sync u_divider_sync (
+    .clk       (core_clk),
+    .rst_n_in  (rst_n | reg_rst_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (divider_rst_n)
+  );
+
+  always @(posedge core_clk) begin
+    if (!divider_rst_n) begin
+      phase_q <= 1'b0;
+    end else begin
+      phase_q <= ~phase_q;
+    end
+  end
+
+  assign reg_phase = phase_q;
+
+  rast_clock_gate u_divider_gate (
+    .clk         (core_clk),
+    .enable      (phase_q),
+    .test_enable (scan_en),
+    .gated_clk   (divided_clk)
+  );
+
+  // REGISTER CLOCK ROOT
+  rast_clock_mux u_reg_root (
+    .clk0    (divided_clk),
+    .clk1    (scan_clk),
+    .select  (scan_mode),
+    .clk_out (reg_clk)
+  );
+
+  // RESET SYNCHRONIZERS
+  rast_reset_sync u_core_sync (
+    .clk       (core_clk),
+    .rst_n_in  (rst_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (core_sync_rst_n)
+  );
+
+  rast_reset_sync u_reg_sync (
+    .clk       (reg_clk),
+    .rst_n_in  (reg_rst_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (reg_sync_rst_n)
+  );
+
+  // CORE RESET STRETCH
+  always @(posedge core_clk) begin
+    if (!core_sync_rst_n) begin
+      stretch_count_q <= 4'd0;
+    end else if (!stretch_count_q[3]) begin
+      stretch_count_q <= stretch_count_q + 4'd1;
+    end
+  end
+
+  // CORE RESET TREE
+  // Tiles take the first stage and register it once more at their pins,
+  // so they leave reset in the same cycle as the logic on the second stage.
+  always @(posedge core_clk) begin
+    if (!core_sync_rst_n) begin
+      tile_rst_n  <= 1'b0;
+      logic_rst_n <= 1'b0;
+    end else begin
+      tile_rst_n  <= stretch_count_q[3];
+      logic_rst_n <= tile_rst_n;
+    end
+  end
+
+endmodule
