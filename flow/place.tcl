@@ -1,0 +1,53 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+read_stage 2_grid
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set sdc [env_or SDC [file join $repo_dir constraints $design.func.sdc]]
+read_sdc $sdc
+source [file join $platform_dir $rc_file]
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# PINS
+# A first spread without the ports lets the pins follow the logic that they feed.
+global_placement -skip_io -density $place_density
+source [file join $flow_dir pins.tcl]
+
+# GLOBAL PLACEMENT
+if {$timing_driven} {
+  global_placement -timing_driven -density $place_density
+} else {
+  global_placement -density $place_density
+}
+
+# SCAN CHAINS
+source [file join $flow_dir scan_stitch.tcl]
+global_connect
+
+# LEGAL PLACEMENT
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement
+
+# REPORTS
+report_design_area
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay max
+
+write_stage 3_place
+write_verilog [file join $results 3_place.v]
+
+# ROUTING ESTIMATE
+# A global route of the placed cells gives the overflow estimate. It is not kept.
+set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+global_route -allow_congestion -verbose
+
+if {$outline eq "partition"} {
+  source [file join $flow_dir abstract.tcl]
+}

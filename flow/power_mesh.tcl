@@ -1,0 +1,70 @@
+# The kit gives M8 and M9 no resistance, which the grid analysis needs.
+set_layer_rc -layer M8 -resistance $m8_resistance
+set_layer_rc -layer M9 -resistance $m9_resistance
+
+# BUMPS
+# Bumps stand on a square pitch over the die, centred, VDD and VSS alternating like a
+# checkerboard. Each bump column gets a group of M9 pairs, so M9 is wide under the bumps.
+set die [$block getDieArea]
+set die_width [expr {double([$die xMax]) / $dbu}]
+set die_height [expr {double([$die yMax]) / $dbu}]
+set core_box [$block getCoreArea]
+set core_left [expr {double([$core_box xMin]) / $dbu}]
+set core_bottom [expr {double([$core_box yMin]) / $dbu}]
+set columns [expr {int(($die_width - 2 * $bump_edge) / $bump_pitch) + 1}]
+set rows [expr {int(($die_height - 2 * $bump_edge) / $bump_pitch) + 1}]
+set bump_x [expr {($die_width - ($columns - 1) * $bump_pitch) / 2}]
+set bump_y [expr {($die_height - ($rows - 1) * $bump_pitch) / 2}]
+set group_width [expr {($m9_pairs_per_bump - 1) * $m9_pair_pitch + 2 * $m9_width + $m9_spacing}]
+
+# UPPER MESH
+# M7 runs over the whole die and lands on the tiles' M6 pins. M8 holds every M7 strap within a
+# short span, and M9 brings the bump current to M8.
+add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $m7_pitch -offset [expr {$m7_pitch / 4}] \
+  -extend_to_boundary
+add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch $m8_pitch -offset [expr {$m8_pitch / 4}] \
+  -extend_to_boundary -allow_out_of_core
+for {set pair 0} {$pair < $m9_pairs_per_bump} {incr pair} {
+  set offset [expr {$bump_x - $group_width / 2 + $pair * $m9_pair_pitch + $m9_width / 2 - $core_left}]
+  add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing -pitch $bump_pitch \
+    -offset $offset -starts_with POWER -extend_to_boundary
+}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $v6_cut_pitch
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $v8_cut_pitch
+
+# MACRO GRIDS
+define_pdn_grid -name tiles -voltage_domains CORE -macro -cells $tile_master
+add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch $v6_cut_pitch
+define_pdn_grid -name srams -voltage_domains CORE -macro -cells $sram_master -halo $macro_halo
+add_pdn_connect -grid srams -layers {M4 M5}
+
+# SOURCES
+# Sign-off feeds each bump at points on its own net's M9 straps across the bump, one row at the
+# bump centre and one a quarter pitch of the group above and below it.
+set sources [open [file join $results power_sources.toml] w]
+foreach net {VDD VSS} {
+  set points {}
+  for {set column 0} {$column < $columns} {incr column} {
+    for {set row 0} {$row < $rows} {incr row} {
+      set bump_net [expr {($column + $row) % 2 ? "VSS" : "VDD"}]
+      if {$bump_net ne $net} {
+        continue
+      }
+      set x [expr {$bump_x + $column * $bump_pitch}]
+      set y [expr {$bump_y + $row * $bump_pitch}]
+      for {set pair 0} {$pair < $m9_pairs_per_bump} {incr pair} {
+        set strap [expr {$x - $group_width / 2 + $pair * $m9_pair_pitch + $m9_width / 2}]
+        if {$net eq "VSS"} {
+          set strap [expr {$strap + $m9_width + $m9_spacing}]
+        }
+        foreach dy [list [expr {-$group_width / 4}] 0 [expr {$group_width / 4}]] {
+          lappend points [format {["M9", %.3f, %.3f]} $strap [expr {$y + $dy}]]
+        }
+      }
+    }
+  }
+  puts $sources "sources.$net = \[[join $points {, }]\]"
+}
+close $sources
+puts [format "bumps: %d x %d at %.1f um, first at (%.3f, %.3f)" $columns $rows $bump_pitch $bump_x $bump_y]

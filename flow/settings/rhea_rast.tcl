@@ -1,0 +1,100 @@
+# LIBRARIES
+set platform asap7
+set tech_lef lef/asap7_tech_1x_201209.lef
+set cell_lefs {lef/asap7sc7p5t_28_R_1x_220121a.lef lef/asap7sc7p5t_28_L_1x_220121a.lef}
+set macro_lefs {lef/fakeram7_64x256.lef}
+set macro_libs {lib/NLDM/fakeram7_64x256.lib}
+set partitions {rast_tile}
+set liberty_files {
+  lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+  lib/NLDM/asap7sc7p5t_AO_RVT_SS_nldm_211120.lib.gz
+  lib/NLDM/asap7sc7p5t_OA_RVT_SS_nldm_211120.lib.gz
+  lib/NLDM/asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz
+  lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+  lib/NLDM/asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz
+  lib/NLDM/asap7sc7p5t_OA_LVT_SS_nldm_211120.lib.gz
+  lib/NLDM/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz
+  lib/NLDM/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz
+}
+set rc_file setRC.tcl
+set tracks_file openRoad/make_tracks.tcl
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
+
+# FLOORPLAN
+set outline band
+set site asap7sc7p5t
+set tile_master rast_tile
+set tile_instance u_tile%d
+set tile_columns 4
+set tile_edge_gap 2.7
+set tile_side_gap 2.592
+set tile_channel 4.32
+set band_height 70.2
+set core_margin 1.08
+set outline_step_x 0.432
+set sram_master fakeram7_64x256
+set sram_row {
+  u_vq_ram  MY 21.6
+  u_pb_ram0 MY 38.88
+  u_pb_ram1 R0 23.76
+}
+set macro_halo 1.08
+set hold_buffer_cell BUFx2_ASAP7_75t_R
+set hold_buffers_per_input 5
+set hold_buffer_fill 0.6
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 40
+set signal_layers M2-M7
+set clock_layers M4-M7
+set max_routing_layer M7
+
+# PINS
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set west_pins {clk rst_n reg_rst_n tri_* s_axil_* scan_* reg_phase}
+set stream_pins blk%d_*
+set pin_edge_inset 2.16
+
+# SCAN
+set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_chains 8
+set scan_strips horizontal
+set scan_exclude {}
+set scan_partition_order {0 1 2 3 7 6 5 4}
+set scan_lockup_cell DLLx1_ASAP7_75t_R
+set scan_lockup_clock clk
+set scan_gate_cells {ICG*}
+set scan_gate_enable SE
+set tie_cells {TIEHI* TIELO*}
+set buffer_cells {BUF* HB*}
+set scan_enable_buffer BUFx4_ASAP7_75t_R
+set scan_enable_fanout 24
+
+# POWER GRID
+set rail_width 0.018
+set m5_width 0.12
+set m5_spacing 0.072
+set m5_pitch 5.4
+set m6_width 0.288
+set m6_spacing 0.096
+set m6_pitch 10.8
+set m7_width 0.544
+set m7_pitch 10.8
+set m8_width 1.6
+set m8_pitch 5.4
+set m9_width 1.6
+set m9_spacing 1.2
+set m9_pairs_per_bump 3
+set m9_pair_pitch 6.8
+set bump_pitch 40.0
+set bump_edge 8.0
+set m8_resistance 0.0084
+set m9_resistance 0.0089
+set v6_cut_pitch 0.078
+set v8_cut_pitch 0.114
+set grid_pin_layer M9
+
+# PLACEMENT
+set place_density 0.6
+set timing_driven 1
+set routing_adjustment 0.25

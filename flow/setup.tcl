@@ -1,0 +1,90 @@
+set flow_dir [file dirname [file normalize [info script]]]
+set repo_dir [file dirname $flow_dir]
+set design $::env(DESIGN)
+source [file join $flow_dir settings $design.tcl]
+
+proc env_or {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+# RUN FOLDERS
+set build_dir [file join $repo_dir build]
+set results [file normalize [env_or RESULTS [file join $build_dir $design layout]]]
+file mkdir $results
+set platform_dir [env_or PLATFORM_DIR [file join $::env(FLOW_HOME) platforms $platform]]
+set_thread_count [env_or THREADS 4]
+
+# PARTITION VIEWS
+# A hardened block is read from its own run. Until it is routed, its placed abstract serves.
+set partition_lefs {}
+set partition_libs {}
+foreach partition $partitions {
+  set name [string toupper $partition]
+  set view [file join $build_dir $partition layout $partition]
+  lappend partition_lefs [file normalize [env_or ${name}_LEF $view.lef]]
+  lappend partition_libs [file normalize [env_or ${name}_LIB $view.lib]]
+}
+
+# LIBERTY
+if {![info exists skip_liberty]} {
+  foreach lib [concat $liberty_files $macro_libs] {
+    read_liberty [file join $platform_dir $lib]
+  }
+  foreach lib $partition_libs {
+    if {[file exists $lib]} {
+      read_liberty $lib
+    } else {
+      puts "WARNING: no timing view $lib, paths through the partition are not timed"
+    }
+  }
+}
+
+proc read_lefs {} {
+  global platform_dir tech_lef cell_lefs macro_lefs partition_lefs
+  read_lef [file join $platform_dir $tech_lef]
+  foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef [file join $platform_dir $lef]
+  }
+  foreach lef $partition_lefs {
+    read_lef $lef
+  }
+}
+
+proc read_stage {stage} {
+  global results
+  read_db [file join $results $stage.odb]
+}
+
+proc write_stage {stage} {
+  global results
+  write_db [file join $results $stage.odb]
+  write_def [file join $results $stage.def]
+}
+
+# SCAN TWINS
+proc scan_twin {master} {
+  set name [$master getName]
+  set base [lindex [split $name _] 0]
+  if {![dict exists $::scan_swap $base]} {
+    return ""
+  }
+  set twin [dict get $::scan_swap $base][string range $name [string length $base] end]
+  return [[ord::get_db] findMaster $twin]
+}
+
+proc master_area {master} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}
+}
+
+proc matches_any {name patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
