@@ -26,7 +26,7 @@ module rast_regs (
   input  wire         core_reset
 );
 
-  localparam [7:0]  LANES    = 8'd64;
+  localparam [7:0]  LANES    = 8'd32;
   localparam [31:0] ID_VALUE = {16'h5241, 8'h01, LANES};
 
   reg  [4:0]  control_q;

@@ -1123,6 +1123,7 @@ package rhea_rast_tb_pkg;
     bit core_reset_event;
     bit measuring;
     longint busy_count [8];
+    longint valid_count [8];
     longint window_beats;
     longint window_cycles;
     longint window_start;
@@ -1199,8 +1200,11 @@ package rhea_rast_tb_pkg;
         if (checks_on && blk_valid[n] === 1'b1 && stream_head[n] == stream_tail[n])
           fail($sformatf("stream %0d: valid with nothing owed: %s", n, beat_text(blk_data[n])));
 
-        if (measuring && blk_valid[n] === 1'b1)
+        // A tile is busy while it owes a beat, so a lane-bound tile counts between its beats
+        if (measuring && stream_head[n] != stream_tail[n])
           busy_count[n]++;
+        if (measuring && blk_valid[n] === 1'b1)
+          valid_count[n]++;
         if (latency_armed && latency_accept >= 0 && blk_valid[n] === 1'b1) begin
           longint latency;
           latency = cycle - latency_accept;
@@ -2188,12 +2192,18 @@ package rhea_rast_tb_pkg;
 
     task print_busy(input string name);
       string line;
+      string valid_line;
       line = "";
-      for (int n = 0; n < 8; n++)
+      valid_line = "";
+      for (int n = 0; n < 8; n++) begin
         line = {line, $sformatf(" %0d.%03d", busy_count[n] * 1000 / window_cycles / 1000,
                                 busy_count[n] * 1000 / window_cycles % 1000)};
+        valid_line = {valid_line, $sformatf(" %0d.%03d", valid_count[n] * 1000 / window_cycles / 1000,
+                                            valid_count[n] * 1000 / window_cycles % 1000)};
+      end
       $display("%s window: cycles %0d to %0d (%0d cycles), busy fraction per tile:%s",
                name, window_start, window_start + window_cycles, window_cycles, line);
+      $display("%s window: output valid fraction per tile:%s", name, valid_line);
     endtask
 
     task measure_start();
@@ -2201,8 +2211,10 @@ package rhea_rast_tb_pkg;
       window_start = cycle;
       window_cycles = 0;
       window_beats = 0;
-      for (int n = 0; n < 8; n++)
+      for (int n = 0; n < 8; n++) begin
         busy_count[n] = 0;
+        valid_count[n] = 0;
+      end
     endtask
 
     // Saturated input of R1 triangles at 4x with every output ready
@@ -2352,6 +2364,7 @@ package rhea_rast_tb_pkg;
         last_valid[n] = 0;
         last_ready[n] = 0;
         busy_count[n] = 0;
+        valid_count[n] = 0;
       end
       tri_base[0][0] = 0;
       feed_head = 0;
