@@ -331,17 +331,60 @@ and a descriptor credit when a triangle end leaves its origin stage.
 Walker
 ------
 
-The walker holds one record at a time and prefetches the next. For each
-triangle it visits the rows of 32x16 windows that meet the clipped box, top to
-bottom. A window holds four 16x8 regions, and a region is rejected when one
-edge is negative at all four of its corners. Corner values are kept to 28 bits
-and rounded outward, so a region is rejected only when it lies outside. In each
-row the walker goes right from the start window until it passes the right
-bound or the box, then left from the start until the left bound or the box,
-then down. The next row starts below the previous row's bound. When that
-window is rejected, the walker steps inward along the previous row's span
-until a window is accepted or the span is exhausted; those cycles are counted
-in the throughput run. The walk ends after the box's last row.
+The walker takes a record in the cycle it is offered and forms the edges in
+three passes of six 25x13-bit multipliers: ``xk*yj``, then ``-xj*yk``, giving
+``Ck``, then the start-window terms. It can load one triangle every 3 cycles,
+and it holds the next triangle's descriptor while the current one walks.
+
+Windows are 32x16 pixels, each made of four 16x8 regions. Region (i, j) of
+window (wx, wy) covers the closed square from ``(4096*(2*wx+i), 2048*(2*wy+j))``
+to 4096 units right and 2048 down, which holds every sample position and pixel
+center of its two blocks. A region is rejected when some edge is negative at
+its highest corner. For each edge the walker keeps ``floor(E/2048)`` at that
+corner, 40 bits wide. Every window and region corner lies on the 2048-unit
+grid, so these values and their steps (4A and 2B) are exact, and a region is
+rejected only when it lies outside.
+
+A window is a right stop when it lies wholly outside an edge with ``A <= 0``,
+and a left stop when it lies wholly outside an edge with ``A >= 0``. Nothing
+beyond a stop in that direction can meet the triangle. In each row of the box:
+
+* the walk goes right from the start window s to the window before the first
+  right stop or the box's last column;
+* it then jumps to s-1 and goes left to the window after the first left stop
+  or the box's first column;
+* windows that are rejected but are not stops are crossed at one cycle each.
+
+The next row starts below the left end of the visited span if that window is
+not wholly outside an edge, else below the right end if that one is not. When
+both are outside, it starts below the right end when the left end is not a
+right stop and the right end is a left stop, and below the left end otherwise.
+The first row starts at the window of the topmost vertex, clamped into the
+box. The triangle ends after the box's last row, and the next triangle starts
+in the same cycle.
+
+Every accepted window in each row of the box is visited exactly once whatever
+the start column, because the right walk covers everything up to the first
+right stop and the left walk everything back to the first left stop. The start
+choice affects only the cycle count. Each edge keeps registered values for
+the four windows that can come next (the next in the walking direction, the
+window left of the row start, and the windows below the two ends of the span),
+so the step choice reads only sign bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Triangle
+     - Windows visited
+   * - the 8-block triangle (108.5, 66.75), (128.5, 66.75), (108.5, 86.75)
+     - 3
+   * - random 8-block right triangles
+     - 3.23 on average
+   * - (2, 2), (638, 2), (320, 20)
+     - 33, of which 7 crossed
+
+These counts come from the walker's unit simulation, which is not part of the
+repository. The testbench covers the same triangles at the ports.
 
 Dispatch
 --------
@@ -383,21 +426,25 @@ throughput run only.
    * - input stage
      - 1
    * - vertex queue bypass
-     - 1
+     - 0
    * - setup
-     - 14
-   * - primitive buffer write and read
-     - 2
-   * - walker load
-     - 2
+     - 13
+   * - primitive buffer write, read and registered read data
+     - 3
+   * - walker take and load
+     - 6
    * - first window
      - 1
    * - dispatch, band repeater, tile input
      - 3
-   * - tile: queue 1, origin 2, four quarters 4, output 1
-     - 8
+   * - tile: queue, origin, quarters, output
+     - 8 to 9
    * - total, of 40 allowed
-     - 32
+     - 35 to 36
+
+The testbench's latency run measures 36 cycles from the accepting cycle to the
+first ``blkN_valid`` (run of the testbench on the RTL at the first complete
+integration).
 
 Clocks and resets
 -----------------
