@@ -1,0 +1,174 @@
+SHELL := bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+THREADS ?= 4
+include tools/tools.mk
+
+TILE_RTL := $(shell python3 scripts/design_files.py designs/rast_tile.json)
+TOP_RTL := $(shell python3 scripts/design_files.py design.json)
+KIT_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+FLOW_SCRIPTS := $(sort $(wildcard flow/*.tcl flow/settings/*.tcl))
+
+TILE_SYNTH := build/rast_tile/synth
+TOP_SYNTH := build/rhea_rast/synth
+TILE_LAYOUT := build/rast_tile/layout
+TOP_LAYOUT := build/rhea_rast/layout
+TILE_EQUIV := build/rast_tile/equiv
+
+# Synthesis of the top reads the tile's slow view once the tile has one, else its placed view.
+TILE_VIEW := $(firstword $(wildcard $(TILE_LAYOUT)/rast_tile_slow.lib $(TILE_LAYOUT)/rast_tile.lib))
+
+.PHONY: all check synth synth-tile synth-top place-tile place-top floorplan-tile eq-tile early early-tile \
+        early-top power-sources bench bench-tile bench-top mutants model design-files xcheck signoff versions \
+        clean FORCE
+
+all: check
+
+# Each stage hashes its inputs into a stamp that changes only with their content, and the
+# stage depends on the stamp alone, so that make redoes what changed and nothing else.
+
+# SYNTHESIS
+synth: synth-tile synth-top
+synth-tile: $(TILE_SYNTH)/rast_tile.v
+synth-top: $(TOP_SYNTH)/rhea_rast.v
+
+$(TILE_SYNTH)/inputs.sha: FORCE
+	@scripts/stamp.sh $@ $(TILE_RTL) constraints/rast_tile.func.sdc tools/synth.tcl
+
+$(TILE_SYNTH)/rast_tile.v: $(TILE_SYNTH)/inputs.sha
+	@echo "synthesis: rast_tile"
+	@SYNTH_TOP=rast_tile SYNTH_OUT=$(@D) SYNTH_FILES="$(TILE_RTL)" SYNTH_SDC=constraints/rast_tile.func.sdc \
+	  SYNTH_BLACKBOX="" SYNTH_MACRO_LIBS="" SYNTH_THREADS=$(THREADS) \
+	  $(SYNTHESIZE) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
+	@grep -E '^(cells|registers|area|worst slack)' $(@D)/results.rpt
+	@scripts/netlist_stats.py $@
+
+$(TOP_SYNTH)/inputs.sha: FORCE
+	@scripts/stamp.sh $@ $(TOP_RTL) $(TILE_VIEW) constraints/rhea_rast.func.sdc tools/synth.tcl
+
+$(TOP_SYNTH)/rhea_rast.v: $(TOP_SYNTH)/inputs.sha
+	@echo "synthesis: rhea_rast, with rast_tile as a black box"
+	@SYNTH_TOP=rhea_rast SYNTH_OUT=$(@D) SYNTH_FILES="$(TOP_RTL)" SYNTH_SDC=constraints/rhea_rast.func.sdc \
+	  SYNTH_BLACKBOX="rast_tile" SYNTH_MACRO_LIBS="$(KIT_LIB)/fakeram7_64x256.lib $(TILE_VIEW)" SYNTH_THREADS=$(THREADS) \
+	  $(SYNTHESIZE) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
+	@grep -E '^(cells|registers|area|worst slack)' $(@D)/results.rpt
+	@scripts/netlist_stats.py $@
+
+# PLACEMENT
+# Floorplan, power grid, global placement, scan stitching and the placed abstract, as the layout
+# scripts in flow/ define them.
+place-tile: $(TILE_LAYOUT)/3_place.def
+place-top: $(TOP_LAYOUT)/3_place.def
+
+$(TILE_LAYOUT)/inputs.sha: FORCE | $(TILE_SYNTH)/rast_tile.v
+	@scripts/stamp.sh $@ $(TILE_SYNTH)/rast_tile.v constraints/rast_tile.func.sdc $(FLOW_SCRIPTS)
+
+$(TILE_LAYOUT)/3_place.def: $(TILE_LAYOUT)/inputs.sha
+	@echo "placement: rast_tile"
+	@for stage in floorplan power_grid place; do \
+	  DESIGN=rast_tile THREADS=$(THREADS) $(LAYOUT) flow/$$stage.tcl > $(@D)/$$stage.log 2>&1 \
+	    || { tail -30 $(@D)/$$stage.log; exit 1; }; \
+	done
+
+$(TOP_LAYOUT)/inputs.sha: FORCE | $(TOP_SYNTH)/rhea_rast.v
+	@scripts/stamp.sh $@ $(TOP_SYNTH)/rhea_rast.v $(TILE_VIEW) constraints/rhea_rast.func.sdc $(FLOW_SCRIPTS)
+
+$(TOP_LAYOUT)/3_place.def: $(TOP_LAYOUT)/inputs.sha
+	@echo "placement: rhea_rast"
+	@for stage in floorplan power_grid place; do \
+	  DESIGN=rhea_rast THREADS=$(THREADS) $(LAYOUT) flow/$$stage.tcl > $(@D)/$$stage.log 2>&1 \
+	    || { tail -30 $(@D)/$$stage.log; exit 1; }; \
+	done
+
+floorplan-tile: $(TILE_LAYOUT)/3_place.def
+	scripts/check_floorplan.py rast_tile
+
+# EQUIVALENCE
+# The placed tile, scan chains included, against the RTL in functional mode.
+eq-tile: $(TILE_EQUIV)/passed
+
+$(TILE_EQUIV)/inputs.sha: FORCE | $(TILE_LAYOUT)/3_place.def
+	@scripts/stamp.sh $@ $(TILE_LAYOUT)/3_place.v $(TILE_RTL) tools/equiv.sh
+
+$(TILE_EQUIV)/passed: $(TILE_EQUIV)/inputs.sha
+	@echo "equivalence: rast_tile placed netlist against the RTL"
+	@rm -f $@
+	@EQUIV_HOLD=scan_en EQUIV_REMOVE=scan_out EQUIV_THREADS=$(THREADS) \
+	  $(PROVE) rast_tile $(TILE_LAYOUT)/3_place.v $(TILE_SYNTH)/hints $(@D) $(TILE_RTL)
+	@touch $@
+
+# SIGN-OFF BEFORE ROUTING
+# Constraints and taps of the placed tile, and of the top's synthesized netlist.
+early: early-tile early-top
+
+early-tile: $(TILE_LAYOUT)/3_place.def
+	signoff run -j $(THREADS) signoff/rast_tile.toml --early $<
+
+# The tile's paths are judged here once the tile has a timing view for each corner.
+early-top: $(TOP_SYNTH)/rhea_rast.v power-sources
+	signoff run -j $(THREADS) signoff/rhea_rast.toml --early $<
+
+# The top's bumps, on the straps of its layout once there is one.
+power-sources:
+	@scripts/power_bumps.py --def $(TOP_LAYOUT)/3_place.def -o build/rhea_rast/power_sources.toml
+
+# TESTBENCH AND MODEL
+bench: bench-tile bench-top
+
+bench-tile:
+	signoff run -j $(THREADS) signoff/rast_tile.toml --only lock,design,bench
+
+bench-top: power-sources
+	signoff run -j $(THREADS) signoff/rhea_rast.toml --only lock,design,bench
+
+# The top's mutants draw from every module, the tile's included, so the landing checks run them
+# at the top alone. This run repeats the top's testbench first.
+mutants: power-sources
+	signoff run -j $(THREADS) signoff/rhea_rast.toml --only lock,design,bench,mutants
+
+model:
+	python3 -m model.selftest
+	python3 -m model.check_reciprocal
+	python3 -m model.gen_cases --check > /dev/null
+
+design-files:
+	@scripts/design_files.py design.json designs/rast_tile.json --check
+
+# Four-state simulation from reset, with the kit's cell models.
+xcheck:
+	$(SIMULATE) --top reset_xcheck_tb -v $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	  -v $(CELL_MODELS)/asap7sc7p5t_AO_RVT_TT_201020.v -v $(CELL_MODELS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+	  -v $(CELL_MODELS)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v rtl/models/fakeram7_64x256.v $(TOP_RTL) tb/reset_xcheck_tb.sv
+
+# CONTINUOUS INTEGRATION
+# Each step runs even after another fails, so that one landing shows every problem.
+CHECKS := design-files model xcheck synth-tile place-tile floorplan-tile eq-tile synth-top early-tile early-top \
+          bench-tile mutants
+
+check:
+	@passed=0; failed=0; \
+	for step in $(CHECKS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED $$step"; fi; \
+	done; \
+	echo "check: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# FULL SIGN-OFF
+# The project's own targets first (gated flops, SLVT share, floorplan and scan, four-state
+# reset), then a whole run of each level, the tile ahead of the top.
+signoff: synth place-tile floorplan-tile eq-tile xcheck power-sources
+	scripts/netlist_stats.py $(TILE_LAYOUT)/3_place.v --min-gated 0.90 --max-slvt 0.28
+	scripts/netlist_stats.py $(TOP_SYNTH)/rhea_rast.v --min-gated 0.90 --max-slvt 0.28
+	signoff run -j $(THREADS) signoff/rast_tile.toml
+	signoff run -j $(THREADS) signoff/rhea_rast.toml
+
+versions:
+	@$(TOOL_VERSIONS)
+
+clean:
+	rm -rf build/rast_tile build/rhea_rast build/signoff
+
+FORCE:

@@ -1,0 +1,34 @@
+# CLOCKS
+create_clock -name clk -period 943 [get_ports clk]
+
+set_clock_uncertainty -setup 28 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# MODE
+# Functional mode holds the scan enable low.
+set_case_analysis 0 [get_ports scan_en]
+
+# VARIATION
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# DRIVERS AND LOADS
+# The abstract's timing views are written without port drivers (TILE_VIEWS set), because the
+# model would count the clock driver into every arc.
+if {![info exists ::env(TILE_VIEWS)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+
+# TILE BOUNDARY
+# Every input is registered at its pin and every output leaves a register, so each side of the
+# boundary gets half the period.
+set half_period 471
+set inputs [get_ports -filter "direction == input" {rst_n desc_* cmd_* out_ready scan_in[*]}]
+set_input_delay {*}$core -max $half_period $inputs
+set_input_delay {*}$core -min 0 $inputs
+set_output_delay {*}$core -max $half_period [all_outputs]
+set_output_delay {*}$core -min 0 [all_outputs]

@@ -1,0 +1,58 @@
+include = "signoff/rast_tile.limits.toml"
+design = "designs/rast_tile.json"
+
+[files]
+synth = "build/rast_tile/synth/rast_tile.v"
+def = "build/rast_tile/layout/6_final.def"
+gds = "build/rast_tile/layout/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/rast_tile.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rast_tile.shift.sdc"]
+
+# PORT BUDGETS
+# Every tile input is registered at its pin and every output leaves a register, so each side of
+# the boundary is given at most half of the period.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.471]
+output_ns = [0.0, 0.471]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# MACROS
+# The SRAMs belong to the top, whose RTL the tile's testbench runs.
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.v"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after the floorplan, so the RTL has no scan path to compare"
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["out_data[156]", "out_data[157]", "out_data[158]", "out_data[159]"]
+reason = "the top four bits of an output beat are zero by the interface"
+
+# POWER
+[power]
+workload = "test=workload"

@@ -1,0 +1,75 @@
+include = ["signoff/rhea_rast.limits.toml", "build/rhea_rast/power_sources.toml"]
+design = "design.json"
+
+# The tile's views come from its own layout run, one timing view for each corner.
+[vars]
+tile_lef = "build/rast_tile/layout/rast_tile.lef"
+tile_slow = "build/rast_tile/layout/rast_tile_slow.lib"
+tile_typical = "build/rast_tile/layout/rast_tile_typical.lib"
+tile_fast = "build/rast_tile/layout/rast_tile_fast.lib"
+
+[files]
+synth = "build/rhea_rast/synth/rhea_rast.v"
+def = "build/rhea_rast/layout/6_final.def"
+gds = "build/rhea_rast/layout/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/rhea_rast.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rhea_rast.shift.sdc"]
+
+# SHIFT PORT BUDGETS
+# The specification's port budgets are for functional mode. In shift mode every port is timed
+# against scan_clk at 2 ns in and out.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# MACROS
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.v"]
+
+[[macro]]
+name = "rast_tile"
+lef = "$tile_lef"
+gds = "build/rast_tile/layout/6_final.gds"
+lib = { slow = "$tile_slow", typical = "$tile_typical", fast = "$tile_fast" }
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after the floorplan, so the RTL has no scan path to compare"
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp", "s_axil_rresp", "blk*_data[156]", "blk*_data[157]", "blk*_data[158]", "blk*_data[159]"]
+reason = "every register response is OKAY, and the top four bits of an output beat are zero by the interface"
+
+# RESETS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "both resets are asserted asynchronously and released through two-flop synchronizers"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "scan_mode bypasses the synchronizers so that the tester drives both resets directly"
+
+# POWER
+[power]
+workload = "test=workload"
