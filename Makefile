@@ -4,6 +4,8 @@ SHELL := bash
 .SUFFIXES:
 
 THREADS ?= 4
+# Layout runs repeat exactly only at a fixed thread count, so sign-off's own jobs have a separate knob.
+JOBS ?= $(THREADS)
 include tools/tools.mk
 
 TILE_RTL := $(shell python3 scripts/design_files.py designs/rast_tile.json)
@@ -104,11 +106,11 @@ $(TILE_EQUIV)/passed: $(TILE_EQUIV)/inputs.sha
 early: early-tile early-top
 
 early-tile: $(TILE_LAYOUT)/3_place.def
-	signoff run -j $(THREADS) signoff/rast_tile.toml --early $<
+	signoff run -j $(JOBS) signoff/rast_tile.toml --early $<
 
 # The tile's paths are judged here once the tile has a timing view for each corner.
 early-top: $(TOP_SYNTH)/rhea_rast.v power-sources
-	signoff run -j $(THREADS) signoff/rhea_rast.toml --early $<
+	signoff run -j $(JOBS) signoff/rhea_rast.toml --early $<
 
 # The top's bumps, on the straps of its layout once there is one.
 power-sources:
@@ -118,15 +120,15 @@ power-sources:
 bench: bench-tile bench-top
 
 bench-tile:
-	signoff run -j $(THREADS) signoff/rast_tile.toml --only lock,design,bench
+	signoff run -j $(JOBS) signoff/rast_tile.toml --only lock,design,bench
 
 bench-top: power-sources
-	signoff run -j $(THREADS) signoff/rhea_rast.toml --only lock,design,bench
+	signoff run -j $(JOBS) signoff/rhea_rast.toml --only lock,design,bench
 
 # The top's mutants draw from every module, the tile's included, so the landing checks run them
 # at the top alone. This run repeats the top's testbench first.
 mutants: power-sources
-	signoff run -j $(THREADS) signoff/rhea_rast.toml --only lock,design,bench,mutants
+	signoff run -j $(JOBS) signoff/rhea_rast.toml --only lock,design,bench,mutants
 
 model:
 	python3 -m model.selftest
@@ -137,10 +139,18 @@ design-files:
 	@scripts/design_files.py design.json designs/rast_tile.json --check
 
 # Four-state simulation from reset, with the kit's cell models.
-xcheck:
-	$(SIMULATE) --top reset_xcheck_tb -v $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+# The second run leaves the resets high from the start, and must fail.
+XCHECK_SOURCES = -v $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
 	  -v $(CELL_MODELS)/asap7sc7p5t_AO_RVT_TT_201020.v -v $(CELL_MODELS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
 	  -v $(CELL_MODELS)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v rtl/models/fakeram7_64x256.v $(TOP_RTL) tb/reset_xcheck_tb.sv
+
+xcheck:
+	$(SIMULATE) --top reset_xcheck_tb $(XCHECK_SOURCES)
+	@if $(SIMULATE) --top reset_xcheck_tb $(XCHECK_SOURCES) +skip_reset > build/xcheck_fault.log 2>&1; then \
+	  echo "xcheck: the run without reset passed, so the check cannot see unknown outputs"; exit 1; \
+	else \
+	  grep -m1 'XCHECK FAIL' build/xcheck_fault.log; echo "xcheck: the run without reset fails, as it must"; \
+	fi
 
 # CONTINUOUS INTEGRATION
 # Each step runs even after another fails, so that one landing shows every problem.
@@ -162,8 +172,8 @@ check:
 signoff: synth place-tile floorplan-tile eq-tile xcheck power-sources
 	scripts/netlist_stats.py $(TILE_LAYOUT)/3_place.v --min-gated 0.90 --max-slvt 0.28
 	scripts/netlist_stats.py $(TOP_SYNTH)/rhea_rast.v --min-gated 0.90 --max-slvt 0.28
-	signoff run -j $(THREADS) signoff/rast_tile.toml
-	signoff run -j $(THREADS) signoff/rhea_rast.toml
+	signoff run -j $(JOBS) signoff/rast_tile.toml
+	signoff run -j $(JOBS) signoff/rhea_rast.toml
 
 versions:
 	@$(TOOL_VERSIONS)
