@@ -145,6 +145,7 @@ XCHECK_SOURCES = -v $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
 	  -v $(CELL_MODELS)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v rtl/models/fakeram7_64x256.v $(TOP_RTL) tb/reset_xcheck_tb.sv
 
 xcheck:
+	@mkdir -p build
 	$(SIMULATE) --top reset_xcheck_tb $(XCHECK_SOURCES)
 	@if $(SIMULATE) --top reset_xcheck_tb $(XCHECK_SOURCES) +skip_reset > build/xcheck_fault.log 2>&1; then \
 	  echo "xcheck: the run without reset passed, so the check cannot see unknown outputs"; exit 1; \
