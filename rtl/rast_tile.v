@@ -98,6 +98,7 @@ module rast_tile #(
   // DESCRIPTOR QUEUE
   wire         triangle_done;
   wire [7:0]   read_select;
+  wire [7:0]   factor_select;
   wire         read_complete;
   wire [74:0]  read_a;
   wire [74:0]  read_b;
@@ -123,6 +124,7 @@ module rast_tile #(
     .release_entry     (triangle_done),
     .empty             (desc_empty),
     .read_select       (read_select),
+    .factor_select     (factor_select),
     .read_complete     (read_complete),
     .read_a            (read_a),
     .read_b            (read_b),
@@ -171,6 +173,7 @@ module rast_tile #(
     .in_ready             (command_ready),
     .in_command           (command),
     .read_select          (read_select),
+    .factor_select        (factor_select),
     .read_complete        (read_complete),
     .read_a               (read_a),
     .read_b               (read_b),

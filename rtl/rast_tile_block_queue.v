@@ -14,9 +14,12 @@ module rast_tile_block_queue (
   reg [3:0]  write_pointer_q;
   reg [3:0]  read_pointer_q;
   reg [4:0]  count_q;
+  reg        stored_q;               // count_q is not zero
 
   // BYPASS
-  wire stored = (count_q != 5'd0);
+  // The bypass select is a register of its own, because decoding it from the count left the
+  // Booth digits of the popped command too little time.
+  wire stored = stored_q;
   wire pop = stored & read_ready;
   wire push = write_valid & (stored | ~read_ready);
 
@@ -37,6 +40,7 @@ module rast_tile_block_queue (
       write_pointer_q <= 4'd0;
       read_pointer_q <= 4'd0;
       count_q <= 5'd0;
+      stored_q <= 1'b0;
     end else begin
       if (push) begin
         write_pointer_q <= write_pointer_q + 4'd1;
@@ -46,6 +50,7 @@ module rast_tile_block_queue (
       end
       if (push != pop) begin
         count_q <= push ? count_q + 5'd1 : count_q - 5'd1;
+        stored_q <= push | (count_q != 5'd1);
       end
     end
   end

@@ -10,6 +10,7 @@ module rast_tile_desc_queue (
   output wire         empty,
 
   input  wire [7:0]   read_select,     // one-hot entry
+  input  wire [7:0]   factor_select,   // the same entry, for A, B, Gx and Gy
   output wire         read_complete,   // both beats of the entry are in
   output wire [74:0]  read_a,          // edges 0 to 2, 25 bits each
   output wire [74:0]  read_b,
@@ -75,19 +76,25 @@ module rast_tile_desc_queue (
   // READ PORT
   reg [268:0] head0;
   reg [248:0] head1;
+  reg [268:0] factor0;
+  reg [248:0] factor1;
   integer     i;
 
   always @(*) begin
     head0 = {269{1'b0}};
     head1 = {249{1'b0}};
+    factor0 = {269{1'b0}};
+    factor1 = {249{1'b0}};
     for (i = 0; i < 8; i = i + 1) begin
       head0 = head0 | ({269{read_select[i]}} & beat0_q[i]);
       head1 = head1 | ({249{read_select[i]}} & beat1_q[i]);
+      factor0 = factor0 | ({269{factor_select[i]}} & beat0_q[i]);
+      factor1 = factor1 | ({249{factor_select[i]}} & beat1_q[i]);
     end
   end
 
-  assign read_a = {head1[24:0], head0[121:97], head0[24:0]};
-  assign read_b = {head1[49:25], head0[146:122], head0[49:25]};
+  assign read_a = {factor1[24:0], factor0[121:97], factor0[24:0]};
+  assign read_b = {factor1[49:25], factor0[146:122], factor0[49:25]};
   assign read_f = {head1[96:50], head0[193:147], head0[96:50]};
   assign read_tag = head0[209:194];
   assign read_msaa = head0[211:210];
@@ -95,8 +102,8 @@ module rast_tile_desc_queue (
   assign read_sample_pos = head0[244:213];
   assign read_zmin = head0[268:245];
   assign read_zo = head1[143:97];
-  assign read_gx = head1[180:144];
-  assign read_gy = head1[217:181];
+  assign read_gx = factor1[180:144];
+  assign read_gy = factor1[217:181];
   assign read_error = head1[223:218];
   assign read_steep = head1[224];
   assign read_zmax = head1[248:225];

@@ -55,6 +55,8 @@ module rast_tile_lanes #(
   reg [3:0]   hold_quarters_q;     // quarters still to issue
   reg [3:0]   hold_select_q;       // lowest of them, one-hot
   reg         hold_half_q;
+  reg [8:0]   step_select_q;       // hold_select_q[3:1], one copy per edge
+  reg [2:0]   term_half_q;         // hold_half_q, one copy per edge
   reg         hold_first_q;
   reg [1:0]   hold_entry_q;
   reg [98:0]  hold_origin_q;
@@ -97,6 +99,8 @@ module rast_tile_lanes #(
   wire issue = hold_valid_q & (~hold_first_q | fill_free);
   wire next_quarter = ~two_halves | hold_half_q;
   wire [3:0] remaining = hold_quarters_q & ~hold_select_q;
+  wire [3:0] load_select = lowest(block_quarters);
+  wire [3:0] next_select = lowest(remaining);
   wire load = block_valid & block_ready;
   wire load_triangle = load & triangle_stale_q;
 
@@ -110,6 +114,8 @@ module rast_tile_lanes #(
       hold_half_q <= 1'b0;
       hold_quarters_q <= 4'd0;
       hold_select_q <= 4'd0;
+      step_select_q <= 9'd0;
+      term_half_q <= 3'd0;
       triangle_stale_q <= 1'b1;
       triangle_fresh_q <= 1'b0;
       fill_entry_q <= 2'd0;
@@ -119,14 +125,18 @@ module rast_tile_lanes #(
         hold_first_q <= 1'b1;
         hold_half_q <= 1'b0;
         hold_quarters_q <= block_quarters;
-        hold_select_q <= lowest(block_quarters);
+        hold_select_q <= load_select;
+        step_select_q <= {3{load_select[3:1]}};
+        term_half_q <= 3'd0;
       end else if (issue) begin
         hold_valid_q <= ~final_pass;
         hold_first_q <= 1'b0;
         hold_half_q <= ~next_quarter;
+        term_half_q <= {3{~next_quarter}};
         if (next_quarter) begin
           hold_quarters_q <= remaining;
-          hold_select_q <= lowest(remaining);
+          hold_select_q <= next_select;
+          step_select_q <= {3{next_select[3:1]}};
         end
       end
       if (triangle_done) begin
@@ -199,6 +209,8 @@ module rast_tile_lanes #(
   // SAMPLE BASES
   // Each base is the edge at pixel (0, 0) of the quarter and one sample, in units of 256
   // and floored, which keeps the sign of base + A*i + B*j since A*i + B*j is whole.
+  // Every edge reads its own copy of the quarter and half, because one register driving the
+  // selects of all three edges made these adders start late.
   reg                   base_valid_q;
   reg [30*3*SLOTS-1:0]  base_q;
   reg [3:0]             base_columns_q;
@@ -219,8 +231,9 @@ module rast_tile_lanes #(
       wire signed [25:0] edge_diagonal = triangle_diagonal_q[26*k +: 26];
       wire signed [25:0] wide_a = edge_a;
       wire signed [25:0] wide_b = edge_b;
-      wire signed [25:0] step = ({26{hold_select_q[1]}} & wide_a) | ({26{hold_select_q[2]}} & wide_b)
-                                | ({26{hold_select_q[3]}} & edge_diagonal);
+      wire [2:0] select = step_select_q[3*k +: 3];
+      wire signed [25:0] step = ({26{select[0]}} & wide_a) | ({26{select[1]}} & wide_b)
+                                | ({26{select[2]}} & edge_diagonal);
       wire signed [33:0] step_row = step <<< 6;
 
       for (t = 0; t < SLOTS; t = t + 1) begin : g_slot
@@ -230,7 +243,7 @@ module rast_tile_lanes #(
         if (SLOTS == 4) begin : g_fixed
           assign term = triangle_terms_q[30*(4*k+t) +: 30];
         end else begin : g_paired
-          assign term = hold_half_q ? triangle_terms_q[30*(4*k+t+2) +: 30] : triangle_terms_q[30*(4*k+t) +: 30];
+          assign term = term_half_q[k] ? triangle_terms_q[30*(4*k+t+2) +: 30] : triangle_terms_q[30*(4*k+t) +: 30];
         end
 
         assign value = origin + step_row + term;

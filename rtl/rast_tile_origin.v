@@ -8,6 +8,7 @@ module rast_tile_origin (
   input  wire [38:0]  in_command,
 
   output wire [7:0]   read_select,       // one-hot descriptor of the next command
+  output wire [7:0]   factor_select,     // the same, for A, B, Gx and Gy alone
   input  wire         read_complete,
   input  wire [74:0]  read_a,
   input  wire [74:0]  read_b,
@@ -80,6 +81,54 @@ module rast_tile_origin (
     end
   endfunction
 
+  // SIGN OF A SUM
+  // Sign of a + b from a parallel-prefix carry into the top bit
+  function sum_negative;
+    input [47:0] a;
+    input [47:0] b;
+    reg [47:0] generate_bits;
+    reg [47:0] propagate_bits;
+    integer    span;
+    integer    i;
+    begin
+      generate_bits = a & b;
+      propagate_bits = a | b;
+      for (span = 1; span < 48; span = span * 2) begin
+        for (i = 47; i >= span; i = i - 1) begin
+          generate_bits[i] = generate_bits[i] | (propagate_bits[i] & generate_bits[i-span]);
+          propagate_bits[i] = propagate_bits[i] & propagate_bits[i-span];
+        end
+      end
+      sum_negative = a[47] ^ b[47] ^ generate_bits[46];
+    end
+  endfunction
+
+  // TRIPLE
+  // Three times a signed value with parallel-prefix carries. A plain sum left too little of
+  // the pop cycle after the descriptor read.
+  function [38:0] triple;
+    input [38:0] value;
+    reg [38:0] single;
+    reg [38:0] double;
+    reg [38:0] generate_bits;
+    reg [38:0] propagate_bits;
+    integer    span;
+    integer    i;
+    begin
+      single = value;
+      double = {value[37:0], 1'b0};
+      generate_bits = single & double;
+      propagate_bits = single ^ double;
+      for (span = 1; span < 39; span = span * 2) begin
+        for (i = 38; i >= span; i = i - 1) begin
+          generate_bits[i] = generate_bits[i] | (propagate_bits[i] & generate_bits[i-span]);
+          propagate_bits[i] = propagate_bits[i] & propagate_bits[i-span];
+        end
+      end
+      triple = single ^ double ^ {generate_bits[37:0], 1'b0};
+    end
+  endfunction
+
   // FIRST CYCLE REGISTERS
   reg         first_valid_q;
   reg         first_end_q;
@@ -88,7 +137,10 @@ module rast_tile_origin (
   reg [11:0]  first_bounds_q;        // first and last column, first and last row
   reg [24:0]  first_digits_x_q;
   reg [24:0]  first_digits_y_q;
+  reg [24:0]  depth_digits_x_q;      // the same digits for the depth tree
+  reg [24:0]  depth_digits_y_q;
   reg [7:0]   next_select_q;         // descriptor of the next command taken, one-hot
+  reg [7:0]   factor_select_q;       // copy of next_select_q
   reg         operands_stale_q;      // a triangle end was taken since the operands were loaded
 
   reg [74:0]  operand_a_q;
@@ -119,7 +171,7 @@ module rast_tile_origin (
   reg [7:0]   second_columns_q;
   reg [7:0]   second_rows_q;
   reg [287:0] second_edge_rows_q;    // sum and carry of 48 bits per edge
-  reg [173:0] second_depth_rows_q;   // three carry-save rows of 58 bits
+  reg [115:0] second_depth_rows_q;   // sum and carry of 58 bits
   reg         triangle_stale_q;      // a triangle end has moved here since the last load
 
   // While a block is in the second cycle the operands still hold its triangle, because the
@@ -146,7 +198,10 @@ module rast_tile_origin (
 
   // A block waits until both beats of its descriptor are in
   assign in_ready = first_ready & (in_command[0] | read_complete);
+  // The multiplicands and their triples are read through a select of their own, because
+  // one select for the whole entry buffered too slowly for the triple adders behind it.
   assign read_select = next_select_q;
+  assign factor_select = factor_select_q;
   assign block_valid = second_valid_q & ~second_end_q;
   assign triangle_done = second_valid_q & second_end_q;
   assign busy = first_valid_q | second_valid_q;
@@ -157,6 +212,7 @@ module rast_tile_origin (
       second_valid_q <= 1'b0;
       second_stuck_q <= 1'b0;
       next_select_q <= 8'd1;
+      factor_select_q <= 8'd1;
       operands_stale_q <= 1'b1;
       triangle_stale_q <= 1'b1;
     end else begin
@@ -169,6 +225,7 @@ module rast_tile_origin (
       second_stuck_q <= second_valid_q & ~second_leave;
       if (take && in_command[0]) begin
         next_select_q <= {next_select_q[6:0], next_select_q[7]};
+        factor_select_q <= {factor_select_q[6:0], factor_select_q[7]};
         operands_stale_q <= 1'b1;
       end else if (load_operands) begin
         operands_stale_q <= 1'b0;
@@ -194,6 +251,8 @@ module rast_tile_origin (
       first_bounds_q <= in_command[38:27];
       first_digits_x_q <= booth_digits(in_command[13:1]);
       first_digits_y_q <= booth_digits(in_command[26:14]);
+      depth_digits_x_q <= booth_digits(in_command[13:1]);
+      depth_digits_y_q <= booth_digits(in_command[26:14]);
     end
   end
 
@@ -214,20 +273,16 @@ module rast_tile_origin (
   // POP: TRIPLE MULTIPLES
   wire [80:0] read_triple_a;
   wire [80:0] read_triple_b;
-  wire signed [36:0] read_gx_signed = read_gx;
-  wire signed [36:0] read_gy_signed = read_gy;
-  wire signed [38:0] read_triple_gx = read_gx_signed + (read_gx_signed <<< 1);
-  wire signed [38:0] read_triple_gy = read_gy_signed + (read_gy_signed <<< 1);
+  wire [38:0] read_triple_gx = triple({{2{read_gx[36]}}, read_gx});
+  wire [38:0] read_triple_gy = triple({{2{read_gy[36]}}, read_gy});
 
   generate
     for (k = 0; k < 3; k = k + 1) begin : g_triple
-      wire signed [24:0] edge_a = read_a[25*k +: 25];
-      wire signed [24:0] edge_b = read_b[25*k +: 25];
-      wire signed [26:0] edge_a3 = edge_a + (edge_a <<< 1);
-      wire signed [26:0] edge_b3 = edge_b + (edge_b <<< 1);
+      wire [38:0] edge_a3 = triple({{14{read_a[25*k+24]}}, read_a[25*k +: 25]});
+      wire [38:0] edge_b3 = triple({{14{read_b[25*k+24]}}, read_b[25*k +: 25]});
 
-      assign read_triple_a[27*k +: 27] = edge_a3;
-      assign read_triple_b[27*k +: 27] = edge_b3;
+      assign read_triple_a[27*k +: 27] = edge_a3[26:0];
+      assign read_triple_b[27*k +: 27] = edge_b3[26:0];
     end
   endgenerate
 
@@ -255,9 +310,10 @@ module rast_tile_origin (
 
   // FIRST CYCLE: PRODUCT TREES
   // Each edge keeps F >>> 4 + 128*(A*bx + B*by) as a carry-save pair; the shift of F
-  // keeps every sign because all other terms are multiples of 16.
+  // keeps every sign because all other terms are multiples of 16. The depth tree reads its own
+  // copy of the digits to take its load off the digit registers of the edge trees.
   wire [287:0] edge_rows;
-  wire [173:0] depth_rows;
+  wire [115:0] depth_rows;
 
   generate
     for (k = 0; k < 3; k = k + 1) begin : g_edge_tree
@@ -276,8 +332,7 @@ module rast_tile_origin (
         .second_digits (first_digits_y_q),
         .addend        (operand_f_q[47*k +: 47]),
         .sum           (edge_rows[96*k +: 48]),
-        .carry         (edge_rows[96*k+48 +: 48]),
-        .extra         ()
+        .carry         (edge_rows[96*k+48 +: 48])
       );
     end
   endgenerate
@@ -287,19 +342,17 @@ module rast_tile_origin (
     .ADD_WIDTH (47),
     .ADD_SHIFT (8),
     .SHIFT     (3),
-    .OUT       (58),
-    .PAIR      (0)
+    .OUT       (58)
   ) u_depth_tree (
     .first         (operand_gx_q),
     .first_triple  (operand_triple_gx_q),
-    .first_digits  (first_digits_x_q),
+    .first_digits  (depth_digits_x_q),
     .second        (operand_gy_q),
     .second_triple (operand_triple_gy_q),
-    .second_digits (first_digits_y_q),
+    .second_digits (depth_digits_y_q),
     .addend        (operand_zo_q),
     .sum           (depth_rows[57:0]),
-    .carry         (depth_rows[115:58]),
-    .extra         (depth_rows[173:116])
+    .carry         (depth_rows[115:58])
   );
 
   // FIRST CYCLE: DEPTH MARGINS
@@ -378,12 +431,23 @@ module rast_tile_origin (
 
       assign block_origin[33*k +: 33] = overflow ? {value[47], {32{~value[47]}}} : value[32:0];
 
+      // Each corner adds its reach to the pair through its own 3:2 level and forms only the
+      // sign, because a full sum behind the edge value reached the lanes too late.
       for (q = 0; q < 4; q = q + 1) begin : g_quarter
         wire signed [26:0] reach_step = triangle_reach_q[27*(4*k+q) +: 27];
         wire signed [47:0] reach_row = reach_step <<< 6;
-        wire [47:0] corner = pair_sum + pair_carry + reach_row;
+        wire [47:0] corner_sum;
+        wire [47:0] corner_carry;
 
-        assign corner_pass[k][q] = ~corner[47];
+        rast_tile_carry_save #(.WIDTH (48)) u_corner (
+          .a     (pair_sum),
+          .b     (pair_carry),
+          .c     (reach_row),
+          .sum   (corner_sum),
+          .carry (corner_carry)
+        );
+
+        assign corner_pass[k][q] = ~sum_negative(corner_sum, corner_carry);
       end
     end
   endgenerate
@@ -399,8 +463,8 @@ module rast_tile_origin (
   endgenerate
 
   // SECOND CYCLE: DEPTH RANGE BEFORE THE CLAMP
-  wire [57:0] depth_pair_sum;
-  wire [57:0] depth_pair_carry;
+  wire [57:0] depth_pair_sum = second_depth_rows_q[57:0];
+  wire [57:0] depth_pair_carry = second_depth_rows_q[115:58];
   wire [57:0] low_sum;
   wire [57:0] low_carry;
   wire [57:0] high_sum;
@@ -409,14 +473,6 @@ module rast_tile_origin (
   wire signed [42:0] high_offset_signed = triangle_high_offset_q;
   wire signed [57:0] low_offset_row = low_offset_signed;
   wire signed [57:0] high_offset_row = high_offset_signed;
-
-  rast_tile_carry_save #(.WIDTH (58)) u_depth_merge (
-    .a     (second_depth_rows_q[57:0]),
-    .b     (second_depth_rows_q[115:58]),
-    .c     (second_depth_rows_q[173:116]),
-    .sum   (depth_pair_sum),
-    .carry (depth_pair_carry)
-  );
 
   rast_tile_carry_save #(.WIDTH (58)) u_depth_low (
     .a     (depth_pair_sum),

@@ -4,8 +4,7 @@ module rast_tile_product_sum #(
   parameter ADD_WIDTH = 47,          // signed addend
   parameter ADD_SHIFT = 0,
   parameter SHIFT = 7,               // weight of the products
-  parameter OUT = 48,
-  parameter PAIR = 1                 // 1: reduce to two rows, 0: stop at three
+  parameter OUT = 48
 ) (
   input  wire [WIDTH-1:0]     first,
   input  wire [WIDTH+1:0]     first_triple,
@@ -15,8 +14,7 @@ module rast_tile_product_sum #(
   input  wire [24:0]          second_digits,
   input  wire [ADD_WIDTH-1:0] addend,
   output wire [OUT-1:0]       sum,
-  output wire [OUT-1:0]       carry,
-  output wire [OUT-1:0]       extra            // third row when PAIR is 0, else zero
+  output wire [OUT-1:0]       carry
 );
 
   genvar d;
@@ -88,7 +86,7 @@ module rast_tile_product_sum #(
   endgenerate
 
   // CARRY-SAVE TREE
-  // Twelve rows in four or five 3:2 levels: 12, 8, 6, 4, 3, 2
+  // Twelve rows in five 3:2 levels: 12, 8, 6, 4, 3, 2
   wire [8*OUT-1:0] level1;
   wire [6*OUT-1:0] level2;
   wire [4*OUT-1:0] level3;
@@ -138,22 +136,12 @@ module rast_tile_product_sum #(
     .carry (level4_carry)
   );
 
-  generate
-    if (PAIR) begin : g_pair
-      rast_tile_carry_save #(.WIDTH (OUT)) u_level5 (
-        .a     (level4_sum),
-        .b     (level4_carry),
-        .c     (level3[3*OUT +: OUT]),
-        .sum   (sum),
-        .carry (carry)
-      );
-
-      assign extra = {OUT{1'b0}};
-    end else begin : g_three
-      assign sum = level4_sum;
-      assign carry = level4_carry;
-      assign extra = level3[3*OUT +: OUT];
-    end
-  endgenerate
+  rast_tile_carry_save #(.WIDTH (OUT)) u_level5 (
+    .a     (level4_sum),
+    .b     (level4_carry),
+    .c     (level3[3*OUT +: OUT]),
+    .sum   (sum),
+    .carry (carry)
+  );
 
 endmodule
