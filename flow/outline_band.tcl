@@ -38,6 +38,90 @@ foreach inst [get_cells -filter "ref_name == $tile_master"] {
   }
 }
 
+# STREAM VALIDS
+# Every stream output but the valid runs straight from the tile to the die edge. The valid passes
+# the reset gate, which can only stand in the band, so it leaves the tile, goes down a channel
+# between tiles and comes back. Its port is fixed at the end of the tile's span nearer the tile's
+# own pin, and the cells between that pin and the port are fixed in the band row at the same end,
+# so that both legs share one channel. The placer measures the pin's wire straight through the
+# tile and would spread those cells along its edge, at twice the detour, and the pin's net is kept
+# from buffering for the same reason. The tile's pins lie on the top's tracks, so a whole number
+# of track pitches from the pin keeps the port on a track too.
+set tech [$db getTech]
+set valid_box [[$tile findMTerm $tile_valid_pin] getBBox]
+set valid_offset [expr {([$valid_box xMin] + [$valid_box xMax]) / 2.0 / $dbu}]
+set valid_width [expr {double([$valid_box dx]) / $dbu}]
+set valid_length [expr {double([$valid_box dy]) / $dbu}]
+set valid_layer [$tech findLayer $pin_layer_vertical]
+set pitch [expr {double([$valid_layer getPitch]) / $dbu}]
+set tap_pitch [expr {floor($tap_distance / $site_width) * $site_width}]
+set tap_width [expr {double([[$db findMaster $tap_cell] getWidth]) / $dbu}]
+
+# Taps come later at a fixed pitch from the row start, so a fixed cell steps off their sites.
+proc clear_of_taps {x width direction} {
+  global core_margin tap_pitch tap_width site_width
+  set tap [expr {$core_margin + round(($x - $core_margin) / $tap_pitch) * $tap_pitch}]
+  if {$x + $width > $tap - $site_width && $x < $tap + $tap_width + $site_width} {
+    set x [expr {$direction > 0 ? $tap - $width - $site_width : $tap + $tap_width + $site_width}]
+  }
+  return $x
+}
+
+foreach inst [get_cells -filter "ref_name == $tile_master"] {
+  set name [get_full_name $inst]
+  scan $name $tile_instance index
+  set tile_x [expr {double([[[$block findInst $name] getBBox] xMin]) / $dbu}]
+  if {$valid_offset > $tile_width / 2} {
+    set direction 1
+    set steps [expr {floor(($tile_width - $pin_edge_inset - $valid_offset) / $pitch)}]
+  } else {
+    set direction -1
+    set steps [expr {-floor(($valid_offset - $pin_edge_inset) / $pitch)}]
+  }
+  set x [expr {$tile_x + $valid_offset + $steps * $pitch}]
+  set y [expr {$index < $tile_columns ? $height - $valid_length : 0}]
+  set port [$block findBTerm [format $stream_valid_pin $index]]
+  set pin [odb::dbBPin_create $port]
+  odb::dbBox_create $pin $valid_layer [expr {round(($x - $valid_width / 2) * $dbu)}] [expr {round($y * $dbu)}] \
+    [expr {round(($x + $valid_width / 2) * $dbu)}] [expr {round(($y + $valid_length) * $dbu)}]
+  $pin setPlacementStatus FIRM
+
+  # Gates in the band row next to the tile
+  set y [expr {$index < $tile_columns ? $band_high - $row_height : $band_low}]
+  foreach row [$block getRows] {
+    if {[lindex [$row getOrigin] 1] == round($y * $dbu)} {
+      set orient [$row getOrient]
+    }
+  }
+  set pin_net [[[$block findInst $name] findITerm $tile_valid_pin] getNet]
+  $pin_net setDoNotTouch 1
+  set gates {}
+  foreach term [[$port getNet] getITerms] {
+    if {[$term isOutputSignal]} {
+      lappend gates [$term getInst]
+    }
+  }
+  foreach term [$pin_net getITerms] {
+    if {[$term isInputSignal] && [$term getInst] ni $gates} {
+      lappend gates [$term getInst]
+    }
+  }
+  set x [expr {$core_margin + round(($x - $core_margin) / $site_width) * $site_width}]
+  foreach gate $gates {
+    set width [expr {double([[$gate getMaster] getWidth]) / $dbu}]
+    if {$direction > 0} {
+      set x [expr {$x - $width}]
+    }
+    set x [clear_of_taps $x $width $direction]
+    $gate setOrient $orient
+    $gate setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $gate setPlacementStatus FIRM
+    if {$direction < 0} {
+      set x [expr {$x + $width}]
+    }
+  }
+}
+
 # SRAMS
 # The SRAMs stand upright across the middle of the band, west to east in the order of the
 # settings, each with the gap to the macro or core edge west of it. Their pins lie on the west

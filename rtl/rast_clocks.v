@@ -1,24 +1,26 @@
 // Clock roots, register clock divider and reset tree.
 module rast_clocks (
-  input  wire clk,
-  input  wire rst_n,
-  input  wire reg_rst_n,
-  input  wire scan_clk,
-  input  wire scan_mode,
-  input  wire scan_en,
-  output wire core_clk,
-  output wire reg_clk,
-  output wire reg_phase,
-  output wire core_sync_rst_n,  // asserts without a clock
-  output wire reg_sync_rst_n,   // asserts without a clock
-  output reg  tile_rst_n,
-  output reg  logic_rst_n
+  input  wire       clk,
+  input  wire       rst_n,
+  input  wire       reg_rst_n,
+  input  wire       scan_clk,
+  input  wire       scan_mode,
+  input  wire       scan_en,
+  output wire       core_clk,
+  output wire       reg_clk,
+  output wire       reg_phase,
+  output wire       core_sync_rst_n,    // asserts without a clock
+  output wire       reg_sync_rst_n,     // asserts without a clock
+  output wire [7:0] stream_sync_rst_n,  // one per output stream
+  output reg  [7:0] tile_rst_n,         // one per tile
+  output reg  [7:0] logic_rst_n         // one per group of units
 );
 
   wire       divider_rst_n;
   wire       divided_clk;
   reg        phase_q;
   reg  [3:0] stretch_count_q;
+  reg        logic_release_n;          // first stage of the logic's reset
 
   // CORE CLOCK ROOT
   rast_clock_mux u_core_root (
@@ -78,6 +80,69 @@ module rast_clocks (
     .rst_n_out (reg_sync_rst_n)
   );
 
+  // STREAM PORT SYNCHRONIZERS
+  // Each output stream gates its valid with its own synchronizer, so that the
+  // gate and its flops can sit beside the stream's pins instead of a die width
+  // away. They take the core synchronizer's output, which keeps rst_n at the
+  // west pins. They assert with it without a clock and release two edges
+  // later, well inside the stretch that keeps the tiles' valids low.
+
+  rast_reset_sync u_stream0_sync (
+    .clk       (core_clk),
+    .rst_n_in  (core_sync_rst_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (stream_sync_rst_n[0])
+  );
+
+  rast_reset_sync u_stream1_sync (
+    .clk       (core_clk),
+    .rst_n_in  (core_sync_rst_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (stream_sync_rst_n[1])
+  );
+
+  rast_reset_sync u_stream2_sync (
+    .clk       (core_clk),
+    .rst_n_in  (core_sync_rst_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (stream_sync_rst_n[2])
+  );
+
+  rast_reset_sync u_stream3_sync (
+    .clk       (core_clk),
+    .rst_n_in  (core_sync_rst_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (stream_sync_rst_n[3])
+  );
+
+  rast_reset_sync u_stream4_sync (
+    .clk       (core_clk),
+    .rst_n_in  (core_sync_rst_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (stream_sync_rst_n[4])
+  );
+
+  rast_reset_sync u_stream5_sync (
+    .clk       (core_clk),
+    .rst_n_in  (core_sync_rst_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (stream_sync_rst_n[5])
+  );
+
+  rast_reset_sync u_stream6_sync (
+    .clk       (core_clk),
+    .rst_n_in  (core_sync_rst_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (stream_sync_rst_n[6])
+  );
+
+  rast_reset_sync u_stream7_sync (
+    .clk       (core_clk),
+    .rst_n_in  (core_sync_rst_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (stream_sync_rst_n[7])
+  );
+
   // CORE RESET STRETCH
   always @(posedge core_clk) begin
     if (!core_sync_rst_n) begin
@@ -90,13 +155,17 @@ module rast_clocks (
   // CORE RESET TREE
   // Tiles take the first stage and register it once more at their pins,
   // so they leave reset in the same cycle as the logic on the second stage.
+  // Each tile has its own copy of the first stage, and each group of units
+  // its own copy of the second, so that every copy can stand near its loads.
   always @(posedge core_clk) begin
     if (!core_sync_rst_n) begin
-      tile_rst_n  <= 1'b0;
-      logic_rst_n <= 1'b0;
+      tile_rst_n      <= 8'd0;
+      logic_release_n <= 1'b0;
+      logic_rst_n     <= 8'd0;
     end else begin
-      tile_rst_n  <= stretch_count_q[3];
-      logic_rst_n <= tile_rst_n;
+      tile_rst_n      <= {8{stretch_count_q[3]}};
+      logic_release_n <= stretch_count_q[3];
+      logic_rst_n     <= {8{logic_release_n}};
     end
   end
 

@@ -22,11 +22,11 @@ module rast_dispatch (
   input  wire [279:0] descriptor_beat1,
   output wire         descriptor_taken,
 
-  output reg  [7:0]   cmd_valid,
-  output reg  [311:0] cmd_data,
-  output reg  [7:0]   desc_valid,
-  output reg          desc_beat,
-  output reg  [279:0] desc_data,
+  output wire [7:0]   cmd_valid,    // to the band repeaters, which register them
+  output wire [311:0] cmd_data,
+  output wire [7:0]   desc_valid,
+  output wire         desc_beat,
+  output wire [279:0] desc_data,
   input  wire [7:0]   cmd_credit,
   input  wire [7:0]   desc_credit,
 
@@ -53,7 +53,7 @@ module rast_dispatch (
   reg [7:0]  beat1_tiles;
   reg [1:0]  ahead;          // descriptors sent whose first window has not been queued
   wire [7:0] desc_available;
-  wire [7:0] credits_home;
+  wire [7:0] credits_home;   // after this cycle's sends and returns
 
   wire desc_start = descriptor_valid & ~beat1_pending & (&(desc_available | ~descriptor_tiles)) & (ahead != 2'd3);
   assign descriptor_taken = beat1_pending;
@@ -61,10 +61,8 @@ module rast_dispatch (
   always @(posedge clk) begin
     if (!rst_n) begin
       beat1_pending <= 1'b0;
-      desc_valid <= 8'd0;
     end else begin
       beat1_pending <= desc_start;
-      desc_valid <= beat1_pending ? beat1_tiles : (desc_start ? descriptor_tiles : 8'd0);
     end
   end
 
@@ -74,12 +72,12 @@ module rast_dispatch (
     end
   end
 
-  always @(posedge clk) begin
-    if (desc_start | beat1_pending) begin
-      desc_beat <= beat1_pending;
-      desc_data <= beat1_pending ? descriptor_beat1 : descriptor_beat0;
-    end
-  end
+  // OUTPUTS
+  // Commands and descriptors leave unregistered, and the band repeater in each column is
+  // their first register.
+  assign desc_valid = beat1_pending ? beat1_tiles : (desc_start ? descriptor_tiles : 8'd0);
+  assign desc_beat = beat1_pending;
+  assign desc_data = beat1_pending ? descriptor_beat1 : descriptor_beat0;
 
   // WINDOW ACCEPTANCE
   // Each tile holds at most one block and one triangle end besides its output register, so the
@@ -160,40 +158,49 @@ module rast_dispatch (
       end
 
       // OUTPUT
-      always @(posedge clk) begin
-        if (!rst_n) begin
-          cmd_valid[t] <= 1'b0;
-        end else begin
-          cmd_valid[t] <= send;
-        end
-      end
-
-      always @(posedge clk) begin
-        if (send) begin
-          cmd_data[39*t+38:39*t] <= sent_end ? 39'd1 : {sent_block[34:23], sent_block[22:11], block_row, sent_block[10:0], block_column, 1'b0};
-        end
-      end
+      assign cmd_valid[t] = send;
+      assign cmd_data[39*t+38:39*t] = sent_end ? 39'd1 : {sent_block[34:23], sent_block[22:11], block_row, sent_block[10:0], block_column, 1'b0};
 
       // CREDIT COUNTERS
-      wire desc_used = desc_start & descriptor_tiles[t];
+      wire       desc_used = desc_start & descriptor_tiles[t];
+      wire [4:0] cmd_count_next = cmd_count - {4'd0, send} + {4'd0, cmd_credit_q[t]};
+      wire [3:0] desc_count_next = desc_count - {3'd0, desc_used} + {3'd0, desc_credit_q[t]};
 
       always @(posedge clk) begin
         if (!rst_n) begin
           cmd_count <= 5'd16;
           desc_count <= 4'd8;
         end else begin
-          cmd_count <= cmd_count - {4'd0, send} + {4'd0, cmd_credit_q[t]};
-          desc_count <= desc_count - {3'd0, desc_used} + {3'd0, desc_credit_q[t]};
+          cmd_count <= cmd_count_next;
+          desc_count <= desc_count_next;
         end
       end
 
+      // Home after this cycle, with the late send and desc_used chosen last
+      wire cmd_home_sent = ((cmd_count == 5'd17) & ~cmd_credit_q[t]) | ((cmd_count == 5'd16) & cmd_credit_q[t]);
+      wire cmd_home_kept = ((cmd_count == 5'd16) & ~cmd_credit_q[t]) | ((cmd_count == 5'd15) & cmd_credit_q[t]);
+      wire desc_home_used = ((desc_count == 4'd9) & ~desc_credit_q[t]) | ((desc_count == 4'd8) & desc_credit_q[t]);
+      wire desc_home_kept = ((desc_count == 4'd8) & ~desc_credit_q[t]) | ((desc_count == 4'd7) & desc_credit_q[t]);
+
       assign desc_available[t] = desc_count != 4'd0;
-      assign credits_home[t] = (cmd_count == 5'd16) & (desc_count == 4'd8);
+      assign credits_home[t] = (send ? cmd_home_sent : cmd_home_kept) & (desc_used ? desc_home_used : desc_home_kept);
     end
   endgenerate
 
   // BUSY
-  // Credits that have not come home stand for work still in a tile's queues or origin stage.
-  assign busy = window_valid | (|queue_busy) | beat1_pending | (|cmd_valid) | (|desc_valid) | ~(&credits_home);
+  // Credits that have not come home stand for work still in a repeater, or in a tile's queues
+  // or origin stage. The home test is registered from the counters' next values, so it agrees
+  // with the counters in every cycle.
+  reg all_home;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      all_home <= 1'b1;
+    end else begin
+      all_home <= &credits_home;
+    end
+  end
+
+  assign busy = window_valid | (|queue_busy) | beat1_pending | ~all_home;
 
 endmodule

@@ -158,16 +158,18 @@ module rast_setup (
       cross_d_two <= d_two;
     end
 
-  // Nx reuses the digits of dy2 and dy1, with both signs turned when s = -1
   always @(posedge clk)
-    if (step_done[3]) begin
-      cross_b_negative <= cross_b_negative ^ {13{area_negative}};
-      cross_d_negative <= cross_d_negative ^ {13{area_negative}};
-    end
-    else if (step_done[1] | step_done[4]) begin
+    if (step_done[1] | step_done[4]) begin
       cross_b_negative <= b_negative;
       cross_d_negative <= d_negative;
     end
+
+  // Nx reuses the digits of dy2 and dy1, with both signs turned when s = -1. The
+  // turn is applied at the multipliers from the registered orientation, which keeps
+  // the late sign of area2 off these registers.
+  wire        turn_digits    = orientation & stage_valid[4];
+  wire [12:0] cross_b_signed = cross_b_negative ^ {13{turn_digits}};
+  wire [12:0] cross_d_signed = cross_d_negative ^ {13{turn_digits}};
 
   // STEPS 2, 4 AND 5: CROSS PRODUCTS
   wire [13*58-1:0] first_rows;
@@ -183,7 +185,7 @@ module rast_setup (
     .multiplicand  (cross_a),
     .one           (cross_b_one),
     .two           (cross_b_two),
-    .negative      (cross_b_negative),
+    .negative      (cross_b_signed),
     .rows          (first_rows),
     .last_negative (first_last_negative)
   );
@@ -196,7 +198,7 @@ module rast_setup (
     .multiplicand  (cross_c),
     .one           (cross_d_one),
     .two           (cross_d_two),
-    .negative      (cross_d_negative),
+    .negative      (cross_d_signed),
     .rows          (second_rows),
     .last_negative (second_last_negative)
   );
@@ -241,7 +243,9 @@ module rast_setup (
   // -area2 is summed beside area2 to save an adder delay
   wire [49:0] area2          = cross_total[49:0];
   wire [49:0] area2_negated  = ~cross_sum[49:0] + ~cross_carry[49:0] + 50'd2;
-  wire        area_zero      = ~|area2;
+  // The two rows add to zero exactly when their XOR equals their OR shifted up one
+  // bit, which tests area2 without waiting for the carry chain.
+  wire        area_zero      = ((cross_sum[49:0] ^ cross_carry[49:0]) == {cross_sum[48:0] | cross_carry[48:0], 1'b0});
   wire [49:0] area_magnitude = area_negative ? area2_negated : area2;
 
   assign area_negative = area2[49];
@@ -427,34 +431,48 @@ module rast_setup (
   wire [95:0] mac_total;
   wire [38:0] gradient       = mac_total[95:57];
   wire [71:0] gradient_wide  = {{35{gradient[36]}}, gradient[36:0]};
-  // Steep when |G| >= 2^36
-  wire        gradient_steep = (~gradient[38] & (gradient[37] | gradient[36])) |
-                               (gradient[38] & (~(gradient[37] & gradient[36]) | ~|gradient[35:0]));
 
   // Multiplicand
   reg [71:0] mac_multiplicand;
 
   always @(posedge clk)
-    if (step_done[7] | step_done[8])
-      mac_multiplicand <= normal_scaled;
-    else if (step_done[9] | step_done[10])
-      mac_multiplicand <= gradient_wide;
+    if (step_done[7] | step_done[8] | step_done[9] | step_done[10])
+      mac_multiplicand <= (stage_valid[7] | stage_valid[8]) ? normal_scaled : gradient_wide;
 
   // Multiplier digits
-  wire [23:0] mac_multiplier_next = step_done[7] ? reciprocal : step_done[9] ? x0_late : y0_late;
-  wire [12:0] mac_one_next;
-  wire [12:0] mac_two_next;
-  wire [12:0] mac_negative_next;
+  // R is encoded on its own and the digits are chosen after, so the late reciprocal
+  // sum passes one encoder and one select on its way to the digit registers.
+  wire [12:0] reciprocal_one;
+  wire [12:0] reciprocal_two;
+  wire [12:0] reciprocal_negative;
+  wire [23:0] vertex_next = stage_valid[9] ? x0_late : y0_late;
+  wire [12:0] vertex_one;
+  wire [12:0] vertex_two;
+  wire [12:0] vertex_negative;
 
   rast_setup_booth_encoder #(
     .DIGITS (13)
-  ) u_mac_encoder (
-    .multiplier ({2'b00, mac_multiplier_next}),
-    .negate     (~step_done[7]),
-    .one        (mac_one_next),
-    .two        (mac_two_next),
-    .negative   (mac_negative_next)
+  ) u_reciprocal_encoder (
+    .multiplier ({2'b00, reciprocal}),
+    .negate     (1'b0),
+    .one        (reciprocal_one),
+    .two        (reciprocal_two),
+    .negative   (reciprocal_negative)
   );
+
+  rast_setup_booth_encoder #(
+    .DIGITS (13)
+  ) u_vertex_encoder (
+    .multiplier ({2'b00, vertex_next}),
+    .negate     (1'b1),
+    .one        (vertex_one),
+    .two        (vertex_two),
+    .negative   (vertex_negative)
+  );
+
+  wire [12:0] mac_one_next      = stage_valid[7] ? reciprocal_one : vertex_one;
+  wire [12:0] mac_two_next      = stage_valid[7] ? reciprocal_two : vertex_two;
+  wire [12:0] mac_negative_next = stage_valid[7] ? reciprocal_negative : vertex_negative;
 
   reg [12:0] mac_one;
   reg [12:0] mac_two;
@@ -508,58 +526,98 @@ module rast_setup (
   // STEPS 9 AND 10: GRADIENTS
   reg [36:0] gradient_x;
   reg [36:0] gradient_y;
-  reg        steep_x;
-  reg        steep_y;
+  reg [1:0]  gradient_x_top;             // bits 38 and 37, for the steep test
+  reg [1:0]  gradient_y_top;
 
   always @(posedge clk)
     if (step_done[9]) begin
-      gradient_x <= gradient[36:0];
-      steep_x    <= overflow_x | gradient_steep;
+      gradient_x     <= gradient[36:0];
+      gradient_x_top <= gradient[38:37];
     end
 
   always @(posedge clk)
     if (step_done[10]) begin
-      gradient_y <= gradient[36:0];
-      steep_y    <= overflow_y | gradient_steep;
+      gradient_y     <= gradient[36:0];
+      gradient_y_top <= gradient[38:37];
     end
+
+  // STEPS 10 AND 11: STEEP TESTS
+  // |G| >= 2^36 is tested on the registered gradient a step later, which keeps the
+  // zero test of the low bits off the end of the adder.
+  function steep_test;
+    input [38:0] value;
+    begin
+      steep_test = (~value[38] & (value[37] | value[36])) |
+                   (value[38] & (~(value[37] & value[36]) | ~|value[35:0]));
+    end
+  endfunction
+
+  reg steep_x;
+  reg steep_y;
+
+  always @(posedge clk)
+    if (step_done[10])
+      steep_x <= overflow_x | steep_test({gradient_x_top, gradient_x});
+
+  always @(posedge clk)
+    if (step_done[11])
+      steep_y <= overflow_y | steep_test({gradient_y_top, gradient_y});
 
   // STEPS 11 AND 12: PLANE AT THE ORIGIN
   // ZO * 2^16 fits 63 bits, so the sums are taken modulo 2^63
   reg  [62:0] plane_partial;
 
-  wire [62:0] plane_addend = step_done[11] ? {14'd0, z0_late, 16'd0} : plane_partial;
+  wire [62:0] plane_addend = stage_valid[11] ? {14'd0, z0_late, 16'd0} : plane_partial;
   wire [62:0] plane_total  = plane_addend + mac_held[62:0] + mac_held[158:96];
 
   always @(posedge clk)
     if (step_done[11])
       plane_partial <= plane_total;
 
-  // STEP 11: GRADIENT TERMS
-  function [5:0] bit_length_36;
-    input [35:0] value;
+  // STEPS 10 AND 11: GRADIENT LENGTHS
+  // The length of |G| is taken from the one's complement of a negative G, plus one when
+  // that complement has no zero below its top bit, which spares the negation's carry
+  // chain. Only |G| = 2^36 comes out differently, and that gradient is steep. The top
+  // bit is found through a log-depth OR of the bits above each position, and the plus
+  // one is kept apart until the terms are summed in step 12.
+  function [6:0] magnitude_length;
+    input [36:0] value;
+    reg   [35:0] ones;
+    reg   [35:0] above;                  // OR of the bits at and above each position
+    reg   [35:0] top;
+    reg   [5:0]  length;
     integer position;
     begin
-      bit_length_36 = 6'd0;
+      ones = value[35:0] ^ {36{value[36]}};
+      above = ones | (ones >> 1);
+      above = above | (above >> 2);
+      above = above | (above >> 4);
+      above = above | (above >> 8);
+      above = above | (above >> 16);
+      above = above | (above >> 32);
+      top = above & ~(above >> 1);
+      length = 6'd0;
       for (position = 0; position < 36; position = position + 1)
-        if (value[position])
-          bit_length_36 = position[5:0] + 6'd1;
+        length = length | ({6{top[position]}} & (position[5:0] + 6'd1));
+      magnitude_length = {value[36] & (ones == above), length};
     end
   endfunction
 
-  wire [36:0] magnitude_x = gradient_x[36] ? -gradient_x : gradient_x;
-  wire [36:0] magnitude_y = gradient_y[36] ? -gradient_y : gradient_y;
-
-  reg [5:0] term_x;                      // gx + wx
-  reg [5:0] term_y;                      // gy + wy
+  reg [6:0] length_x;                    // plus one, then the length of the complement
+  reg [6:0] length_y;
 
   always @(posedge clk)
-    if (step_done[11]) begin
-      term_x <= bit_length_36(magnitude_x[35:0]) + {1'b0, late_width_x};
-      term_y <= bit_length_36(magnitude_y[35:0]) + {1'b0, late_width_y};
-    end
+    if (step_done[10])
+      length_x <= magnitude_length(gradient_x);
+
+  always @(posedge clk)
+    if (step_done[11])
+      length_y <= magnitude_length(gradient_y);
 
   // STEP 12: RECORD
   // e = 3 + max(gx + wx - 24, gy + wy - 24, wx - 8, wy - 8, 0), the largest term less 21
+  wire [5:0] term_x   = length_x[5:0] + {1'b0, late_width_x} + {5'd0, length_x[6]};   // gx + wx
+  wire [5:0] term_y   = length_y[5:0] + {1'b0, late_width_y} + {5'd0, length_y[6]};   // gy + wy
   wire       steep    = steep_x | steep_y;
   wire       x_over_y = term_x > term_y;
   wire       x_over_w = term_x > late_width;

@@ -71,7 +71,7 @@ module rast_walker (
   reg  [10:0]  column;
   reg  [11:0]  row;
   reg  [10:0]  other_column;   // row start while going right, right end while going left
-  reg  [11:0]  outside;        // region tests of the current window, four per edge
+  reg  [83:0]  corner;         // current window per edge: sign, high bits clear, low 26 bits
   reg  [119:0] move_value;     // next window in the walking direction
   reg  [119:0] jump_value;     // left of the row start
   reg  [119:0] below_value;    // below the current window
@@ -147,41 +147,22 @@ module rast_walker (
   wire [119:0] move;
   wire [119:0] left;
   wire [119:0] below;
-  wire [11:0]  base_outside;
-
-  // Region thresholds: 2|A|, |B| and 2|A| + |B|
-  function [77:0] thresholds;
-    input [24:0] a;
-    input [24:0] b;
-    reg   [23:0] abs_a;
-    reg   [23:0] abs_b;
-    begin
-      abs_a = a[24] ? -a[23:0] : a[23:0];
-      abs_b = b[24] ? -b[23:0] : b[23:0];
-      thresholds = {{1'b0, abs_a, 1'b0} + {2'b0, abs_b}, {2'b0, abs_b}, {1'b0, abs_a, 1'b0}};
-    end
-  endfunction
+  wire [83:0]  base_corner;
 
   genvar k;
   generate
     for (k = 0; k < 3; k = k + 1) begin : g_edge
-      wire [77:0] current_thresholds = thresholds(coef_a[25*k+24:25*k], coef_b[25*k+24:25*k]);
-      wire [77:0] next_thresholds = thresholds(next_coef_a[25*k+24:25*k], next_coef_b[25*k+24:25*k]);
-      wire [77:0] edge_thresholds = ending ? next_thresholds : current_thresholds;
-
       rast_walker_edge u_edge (
         .base         (base[40*k+39:40*k]),
         .leftward     (next_leftward),
         .coef_a       (next_a[25*k+24:25*k]),
         .coef_b       (next_b[25*k+24:25*k]),
-        .threshold_a  (edge_thresholds[25:0]),
-        .threshold_b  (edge_thresholds[51:26]),
-        .threshold_ab (edge_thresholds[77:52]),
         .move         (move[40*k+39:40*k]),
         .left         (left[40*k+39:40*k]),
-        .below        (below[40*k+39:40*k]),
-        .outside      (base_outside[4*k+3:4*k])
+        .below        (below[40*k+39:40*k])
       );
+
+      assign base_corner[28*k+27:28*k] = {base[40*k+39], ~(|base[40*k+38:40*k+26]), base[40*k+25:40*k]};
     end
   endgenerate
 
@@ -200,7 +181,7 @@ module rast_walker (
 
   always @(posedge clk) begin
     if (take | step) begin
-      outside <= base_outside;
+      corner <= base_corner;
       move_value <= move;
       below_value <= below;
     end
@@ -307,6 +288,36 @@ module rast_walker (
       tiles <= next_tiles;
     end
   end
+
+  // REGION TESTS
+  // The other regions' highest corners lie below the window's by 2|A|, |B| and 2|A| + |B|,
+  // all below 2^26, so only the low bits need a test. Each test is the sign of the low bits
+  // less the threshold, with |A| and |B| taken as A or -A by their signs, so one adder forms
+  // it. The tests run on the registered corner, a cycle after the step, which keeps them out
+  // of the step loop.
+  wire [11:0] outside;   // corner, -2|A|, -|B|, -2|A|-|B| below zero, four per edge
+
+  generate
+    for (k = 0; k < 3; k = k + 1) begin : g_test
+      wire [24:0] a = coef_a[25*k+24:25*k];
+      wire [24:0] b = coef_b[25*k+24:25*k];
+      wire        sign = corner[28*k+27];
+      wire        clear = corner[28*k+26];
+      wire [27:0] low = {2'b0, corner[28*k+25:28*k]};
+      wire [27:0] less_a = {{2{~a[24]}}, ~a, 1'b1} ^ {28{a[24]}};   // -2|A| with the carry below
+      wire [27:0] less_b = {{3{~b[24]}}, ~b} ^ {28{b[24]}};          // -|B| with the carry below
+      wire [27:0] carry_a = {27'd0, ~a[24]};
+      wire [27:0] carry_b = {27'd0, ~b[24]};
+      wire [27:0] minus_a = low + less_a + carry_a;
+      wire [27:0] minus_b = low + less_b + carry_b;
+      wire [27:0] minus_ab = low + less_a + less_b + carry_a + carry_b;
+
+      assign outside[4*k] = sign;
+      assign outside[4*k+1] = sign | (clear & minus_a[27]);
+      assign outside[4*k+2] = sign | (clear & minus_b[27]);
+      assign outside[4*k+3] = sign | (clear & minus_ab[27]);
+    end
+  endgenerate
 
   // REGION ACCEPTANCE
   // Region (i, j) lies 2|A| below the window's highest corner when i is not the high column,

@@ -1,16 +1,12 @@
-// One edge of the walker: candidate values and region tests of the window taken next.
+// One edge of the walker: candidate values of the windows that can follow the next one.
 module rast_walker_edge (
   input  wire [39:0] base,           // value at the next window's highest corner, units of 2048
   input  wire        leftward,       // direction of the walk from that window
   input  wire [24:0] coef_a,         // coefficients of the triangle taken next
   input  wire [24:0] coef_b,
-  input  wire [25:0] threshold_a,    // 2|A|, |B| and 2|A| + |B| of that triangle
-  input  wire [25:0] threshold_b,
-  input  wire [25:0] threshold_ab,
   output wire [39:0] move,
   output wire [39:0] left,
-  output wire [39:0] below,
-  output wire [3:0]  outside         // corner, -2|A|, -|B|, -2|A|-|B| below zero
+  output wire [39:0] below
 );
 
   // CANDIDATES
@@ -30,15 +26,5 @@ module rast_walker_edge (
   assign move = {move_low[28] ? high_down : (move_low[27] ? high_up : high), move_low[26:0]};
   assign left = {left_low[28] ? high_down : (left_low[27] ? high_up : high), left_low[26:0]};
   assign below = {below_low[28] ? high_down : (below_low[27] ? high_up : high), below_low[26:0]};
-
-  // REGION TESTS
-  // The other regions' highest corners lie below the window's by the thresholds, which are all
-  // below 2^26, so only the low bits need a comparator.
-  wire        high_clear = ~(|base[38:26]);
-
-  assign outside[0] = base[39];
-  assign outside[1] = base[39] | (high_clear & (base[25:0] < threshold_a));
-  assign outside[2] = base[39] | (high_clear & (base[25:0] < threshold_b));
-  assign outside[3] = base[39] | (high_clear & (base[25:0] < threshold_ab));
 
 endmodule

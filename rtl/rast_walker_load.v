@@ -37,6 +37,7 @@ module rast_walker_load (
 
   reg  [2:0] phase;
   reg        finish_now;
+  reg  [2:0] in_pass3;   // phase is PASS3, one copy per edge for the adder selects
 
   wire descriptor_free = ~descriptor_valid | descriptor_taken;
   wire finish = finish_now | ((phase == FINISH) & ~next_valid);
@@ -50,8 +51,10 @@ module rast_walker_load (
     if (!rst_n) begin
       phase <= IDLE;
       finish_now <= 1'b0;
+      in_pass3 <= 3'd0;
     end else begin
       finish_now <= (phase == PASS3) & ~next_valid;
+      in_pass3 <= {3{take_record}};
       case (phase)
         IDLE:    phase <= start_record ? PASS1 : IDLE;
         PASS1:   phase <= PASS2;
@@ -265,9 +268,9 @@ module rast_walker_load (
       // Sums
       // In pass 3 this adder gives F. In the finish cycle it gives F + 8192 A (column) + 4096 B (row),
       // and since both products are multiples of 2048 its bits above 10 are the start value.
-      wire [50:0] base = (phase == PASS3) ? {{17{fold[k][33]}}, fold[k]} : desc_f[51*k+50:51*k];
-      wire [50:0] low_row0 = (phase == PASS3) ? low_sum[k] : {low_sum[k][37:0], 13'd0};
-      wire [50:0] low_row1 = (phase == PASS3) ? low_carry[k] : {low_carry[k][37:0], 13'd0};
+      wire [50:0] base = in_pass3[k] ? {{17{fold[k][33]}}, fold[k]} : desc_f[51*k+50:51*k];
+      wire [50:0] low_row0 = in_pass3[k] ? low_sum[k] : {low_sum[k][37:0], 13'd0};
+      wire [50:0] low_row1 = in_pass3[k] ? low_carry[k] : {low_carry[k][37:0], 13'd0};
       wire [50:0] high_row0 = {high_sum[k], 12'd0};
       wire [50:0] high_row1 = {high_carry[k], 12'd0};
 

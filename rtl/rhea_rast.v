@@ -73,8 +73,9 @@ module rhea_rast (
   wire         reg_clk;
   wire         core_sync_rst_n;
   wire         reg_sync_rst_n;
-  wire         tile_rst_n;
-  wire         logic_rst_n;
+  wire [7:0]   stream_sync_rst_n;
+  wire [7:0]   tile_rst_n;
+  wire [7:0]   logic_rst_n;       // west units, setup and buffer, walker, dispatch, repeaters 0 to 3
 
   // input and vertex queue
   wire         input_ready;
@@ -103,6 +104,7 @@ module rhea_rast (
   wire         config_hold;
   wire         config_in_force;
   wire         config_pending;
+  reg  [5:0]   units_busy;        // input, queue, setup, buffer, walker, dispatch, a cycle late
   wire         core_busy;
 
   // setup and primitive buffer
@@ -172,39 +174,41 @@ module rhea_rast (
 
   // CLOCKS AND RESETS
   rast_clocks u_clocks (
-    .clk             (clk),
-    .rst_n           (rst_n),
-    .reg_rst_n       (reg_rst_n),
-    .scan_clk        (scan_clk),
-    .scan_mode       (scan_mode),
-    .scan_en         (scan_en),
-    .core_clk        (core_clk),
-    .reg_clk         (reg_clk),
-    .reg_phase       (reg_phase),
-    .core_sync_rst_n (core_sync_rst_n),
-    .reg_sync_rst_n  (reg_sync_rst_n),
-    .tile_rst_n      (tile_rst_n),
-    .logic_rst_n     (logic_rst_n)
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .reg_rst_n         (reg_rst_n),
+    .scan_clk          (scan_clk),
+    .scan_mode         (scan_mode),
+    .scan_en           (scan_en),
+    .core_clk          (core_clk),
+    .reg_clk           (reg_clk),
+    .reg_phase         (reg_phase),
+    .core_sync_rst_n   (core_sync_rst_n),
+    .reg_sync_rst_n    (reg_sync_rst_n),
+    .stream_sync_rst_n (stream_sync_rst_n),
+    .tile_rst_n        (tile_rst_n),
+    .logic_rst_n       (logic_rst_n)
   );
 
   // PORT RESET GATING
   // These outputs fall with their reset synchronizer, which asserts without a
   // clock, even while reg_clk is stopped. The release needs no timing at the
-  // ports because the registered outputs are still low then.
+  // ports because the registered outputs are still low then. Each stream has
+  // its own synchronizer near its pins.
   assign tri_ready      = input_ready & core_sync_rst_n;
   assign s_axil_awready = awready & reg_sync_rst_n;
   assign s_axil_wready  = wready & reg_sync_rst_n;
   assign s_axil_bvalid  = bvalid & reg_sync_rst_n;
   assign s_axil_arready = arready & reg_sync_rst_n;
   assign s_axil_rvalid  = rvalid & reg_sync_rst_n;
-  assign blk0_valid     = block_valid[0] & core_sync_rst_n;
-  assign blk1_valid     = block_valid[1] & core_sync_rst_n;
-  assign blk2_valid     = block_valid[2] & core_sync_rst_n;
-  assign blk3_valid     = block_valid[3] & core_sync_rst_n;
-  assign blk4_valid     = block_valid[4] & core_sync_rst_n;
-  assign blk5_valid     = block_valid[5] & core_sync_rst_n;
-  assign blk6_valid     = block_valid[6] & core_sync_rst_n;
-  assign blk7_valid     = block_valid[7] & core_sync_rst_n;
+  assign blk0_valid     = block_valid[0] & stream_sync_rst_n[0];
+  assign blk1_valid     = block_valid[1] & stream_sync_rst_n[1];
+  assign blk2_valid     = block_valid[2] & stream_sync_rst_n[2];
+  assign blk3_valid     = block_valid[3] & stream_sync_rst_n[3];
+  assign blk4_valid     = block_valid[4] & stream_sync_rst_n[4];
+  assign blk5_valid     = block_valid[5] & stream_sync_rst_n[5];
+  assign blk6_valid     = block_valid[6] & stream_sync_rst_n[6];
+  assign blk7_valid     = block_valid[7] & stream_sync_rst_n[7];
 
   // REGISTERS
   rast_regs u_regs (
@@ -231,15 +235,51 @@ module rhea_rast (
     .config_in_force (config_in_force),
     .config_pending  (config_pending),
     .core_busy       (core_busy),
-    .core_reset      (~logic_rst_n)
+    .core_reset      (~logic_rst_n[0])
   );
 
-  assign core_busy = input_busy | queue_busy | setup_busy | buffer_busy | walker_busy | dispatch_busy;
+  // STATUS BUSY
+  // Each unit's busy flag is registered beside the unit, and BUSY is their OR with the
+  // input stage's own flag, so the status register reads flops from across the band.
+  // BUSY is high whenever a unit is, and falls a cycle after the last unit empties.
+  always @(posedge core_clk) begin
+    if (!logic_rst_n[0]) begin
+      units_busy[1:0] <= 2'd0;
+    end else begin
+      units_busy[1:0] <= {queue_busy, input_busy};
+    end
+  end
+
+  always @(posedge core_clk) begin
+    if (!logic_rst_n[1]) begin
+      units_busy[3:2] <= 2'd0;
+    end else begin
+      units_busy[3:2] <= {buffer_busy, setup_busy};
+    end
+  end
+
+  always @(posedge core_clk) begin
+    if (!logic_rst_n[2]) begin
+      units_busy[4] <= 1'b0;
+    end else begin
+      units_busy[4] <= walker_busy;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    if (!logic_rst_n[3]) begin
+      units_busy[5] <= 1'b0;
+    end else begin
+      units_busy[5] <= dispatch_busy;
+    end
+  end
+
+  assign core_busy = input_busy | (|units_busy);
 
   // CONFIGURATION COPIES
   rast_config u_config (
     .clk          (core_clk),
-    .rst_n        (logic_rst_n),
+    .rst_n        (logic_rst_n[0]),
     .live_config  (live_config),
     .arrive       (input_valid),
     .arrive_epoch (input_epoch),
@@ -256,7 +296,7 @@ module rhea_rast (
   // INPUT STAGE
   rast_input u_input (
     .clk          (core_clk),
-    .rst_n        (logic_rst_n),
+    .rst_n        (logic_rst_n[0]),
     .tri_valid    (tri_valid),
     .tri_ready    (input_ready),
     .tri_data     (tri_data),
@@ -272,7 +312,7 @@ module rhea_rast (
   // VERTEX QUEUE
   rast_vertex_queue u_vq (
     .clk            (core_clk),
-    .rst_n          (logic_rst_n),
+    .rst_n          (logic_rst_n[0]),
     .in_valid       (input_valid),
     .in_triangle    (input_triangle),
     .in_epoch       (input_epoch),
@@ -303,7 +343,7 @@ module rhea_rast (
 
   rast_setup u_setup (
     .clk         (core_clk),
-    .rst_n       (logic_rst_n),
+    .rst_n       (logic_rst_n[1]),
     .in_valid    (setup_in_valid),
     .in_ready    (setup_in_ready),
     .in_triangle (setup_triangle),
@@ -317,7 +357,7 @@ module rhea_rast (
   // PRIMITIVE BUFFER
   rast_prim_buffer u_pb (
     .clk            (core_clk),
-    .rst_n          (logic_rst_n),
+    .rst_n          (logic_rst_n[1]),
     .in_valid       (record_valid),
     .in_ready       (record_ready),
     .in_record      (record),
@@ -353,7 +393,7 @@ module rhea_rast (
   // WALKER
   rast_walker u_walker (
     .clk              (core_clk),
-    .rst_n            (logic_rst_n),
+    .rst_n            (logic_rst_n[2]),
     .rec_valid        (walk_valid),
     .rec_ready        (walk_ready),
     .rec_data         (walk_record),
@@ -380,7 +420,7 @@ module rhea_rast (
   // DISPATCH
   rast_dispatch u_dispatch (
     .clk              (core_clk),
-    .rst_n            (logic_rst_n),
+    .rst_n            (logic_rst_n[3]),
     .window_valid     (window_valid),
     .window_ready     (window_ready),
     .window_x         (window_x),
@@ -412,7 +452,7 @@ module rhea_rast (
   // Column c carries tile c on the north edge and tile c + 4 on the south edge.
   rast_band_repeater u_repeater0 (
     .clk                    (core_clk),
-    .rst_n                  (logic_rst_n),
+    .rst_n                  (logic_rst_n[4]),
     .in_cmd_valid_north     (cmd_valid[0]),
     .in_cmd_valid_south     (cmd_valid[4]),
     .in_cmd_data_north      (cmd_data[38:0]),
@@ -441,7 +481,7 @@ module rhea_rast (
 
   rast_band_repeater u_repeater1 (
     .clk                    (core_clk),
-    .rst_n                  (logic_rst_n),
+    .rst_n                  (logic_rst_n[5]),
     .in_cmd_valid_north     (cmd_valid[1]),
     .in_cmd_valid_south     (cmd_valid[5]),
     .in_cmd_data_north      (cmd_data[77:39]),
@@ -470,7 +510,7 @@ module rhea_rast (
 
   rast_band_repeater u_repeater2 (
     .clk                    (core_clk),
-    .rst_n                  (logic_rst_n),
+    .rst_n                  (logic_rst_n[6]),
     .in_cmd_valid_north     (cmd_valid[2]),
     .in_cmd_valid_south     (cmd_valid[6]),
     .in_cmd_data_north      (cmd_data[116:78]),
@@ -499,7 +539,7 @@ module rhea_rast (
 
   rast_band_repeater u_repeater3 (
     .clk                    (core_clk),
-    .rst_n                  (logic_rst_n),
+    .rst_n                  (logic_rst_n[7]),
     .in_cmd_valid_north     (cmd_valid[3]),
     .in_cmd_valid_south     (cmd_valid[7]),
     .in_cmd_data_north      (cmd_data[155:117]),
@@ -531,7 +571,7 @@ module rhea_rast (
   // segment goes between scan_in and tile 0 when the scan flops are inserted.
   rast_tile u_tile0 (
     .clk         (core_clk),
-    .rst_n       (tile_rst_n),
+    .rst_n       (tile_rst_n[0]),
     .scan_en     (scan_en),
     .scan_in     (scan_in),
     .scan_out    (scan_chain0),
@@ -549,7 +589,7 @@ module rhea_rast (
 
   rast_tile u_tile1 (
     .clk         (core_clk),
-    .rst_n       (tile_rst_n),
+    .rst_n       (tile_rst_n[1]),
     .scan_en     (scan_en),
     .scan_in     (scan_chain0),
     .scan_out    (scan_chain1),
@@ -567,7 +607,7 @@ module rhea_rast (
 
   rast_tile u_tile2 (
     .clk         (core_clk),
-    .rst_n       (tile_rst_n),
+    .rst_n       (tile_rst_n[2]),
     .scan_en     (scan_en),
     .scan_in     (scan_chain1),
     .scan_out    (scan_chain2),
@@ -585,7 +625,7 @@ module rhea_rast (
 
   rast_tile u_tile3 (
     .clk         (core_clk),
-    .rst_n       (tile_rst_n),
+    .rst_n       (tile_rst_n[3]),
     .scan_en     (scan_en),
     .scan_in     (scan_chain2),
     .scan_out    (scan_chain3),
@@ -603,7 +643,7 @@ module rhea_rast (
 
   rast_tile u_tile4 (
     .clk         (core_clk),
-    .rst_n       (tile_rst_n),
+    .rst_n       (tile_rst_n[4]),
     .scan_en     (scan_en),
     .scan_in     (scan_chain5),
     .scan_out    (scan_out),
@@ -621,7 +661,7 @@ module rhea_rast (
 
   rast_tile u_tile5 (
     .clk         (core_clk),
-    .rst_n       (tile_rst_n),
+    .rst_n       (tile_rst_n[5]),
     .scan_en     (scan_en),
     .scan_in     (scan_chain6),
     .scan_out    (scan_chain5),
@@ -639,7 +679,7 @@ module rhea_rast (
 
   rast_tile u_tile6 (
     .clk         (core_clk),
-    .rst_n       (tile_rst_n),
+    .rst_n       (tile_rst_n[6]),
     .scan_en     (scan_en),
     .scan_in     (scan_chain7),
     .scan_out    (scan_chain6),
@@ -657,7 +697,7 @@ module rhea_rast (
 
   rast_tile u_tile7 (
     .clk         (core_clk),
-    .rst_n       (tile_rst_n),
+    .rst_n       (tile_rst_n[7]),
     .scan_en     (scan_en),
     .scan_in     (scan_chain3),
     .scan_out    (scan_chain7),

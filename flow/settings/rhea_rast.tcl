@@ -29,13 +29,13 @@ set tile_columns 4
 set tile_edge_gap 2.7
 set tile_side_gap 2.592
 set tile_channel 4.32
-set band_height 70.2
+set band_height 82.08
 set core_margin 1.08
 set outline_step_x 0.432
 set sram_master fakeram7_64x256
 set sram_row {
   u_vq_ram  MY 21.6
-  u_pb_ram0 MY 38.88
+  u_pb_ram0 MY 110.16
   u_pb_ram1 R0 23.76
 }
 set macro_halo 1.08
@@ -53,6 +53,8 @@ set pin_layer_horizontal M4
 set pin_layer_vertical M5
 set west_pins {clk rst_n reg_rst_n tri_* s_axil_* scan_* reg_phase}
 set stream_pins blk%d_*
+set stream_valid_pin blk%d_valid
+set tile_valid_pin out_valid
 set pin_edge_inset 2.16
 
 # SCAN
