@@ -305,6 +305,7 @@ STATUS.BUSY is high while a triangle is in the input stage, vertex queue,
 setup, primitive buffer, walker or dispatch, or while a tile holds a block
 command or descriptor that it has not yet taken through its origin stage. Beats
 already formed may still wait in a tile's output queue when BUSY is low.
+BUSY is registered, so it falls one cycle after the last unit empties.
 CONFIG_PENDING is high while a configuration change waits for a free copy.
 CORE_RESET is high while the core domain is in reset.
 

@@ -324,8 +324,10 @@ Tile ports
      - output stream, registered at the pins
 
 Every tile input is registered at the pin and every output comes from a
-register. The top holds 8 descriptor credits and 16 command credits for each
-tile. The tile returns a command credit when a command leaves its block queue,
+register. Dispatch drives the band repeaters directly, and the repeater stage
+is the first register of each link, so a command reaches the tile's input
+register two cycles after dispatch decides it. The top holds 8 descriptor
+credits and 16 command credits for each tile. The tile returns a command credit when a command leaves its block queue,
 and a descriptor credit when a triangle end leaves its origin stage.
 
 Walker
@@ -435,16 +437,16 @@ throughput run only.
      - 6
    * - first window
      - 1
-   * - dispatch, band repeater, tile input
-     - 3
+   * - band repeater, tile input
+     - 2
    * - tile: queue, origin, quarters, output
      - 8 to 9
    * - total, of 40 allowed
-     - 35 to 36
+     - 37 to 38
 
-The testbench's latency run measures 36 cycles from the accepting cycle to the
-first ``blkN_valid`` (run of the testbench on the RTL at the first complete
-integration).
+With 32 lanes a fully covered block takes two lane cycles a quarter. The
+testbench's latency run measures 38 cycles from the accepting cycle to the
+first ``blkN_valid`` (testbench on the RTL at commit ``250485e``).
 
 Clocks and resets
 -----------------
@@ -462,3 +464,79 @@ register has a synchronous reset. The synchronized core reset is stretched to
 at least 8 cycles and reaches the top's logic and the tiles through the same
 two register stages, so the top and every tile leave reset in the same cycle.
 Every clock gate's enable includes its domain's reset.
+
+Floorplan
+---------
+
+The full derivations, with the figures of each run, are in the layout flow
+note (sections Tile floorplan, Top floorplan and Power grid). The main sizes:
+
+* Tile outline: 3:2, with its core holding the synthesized cells at 58% after
+  the scan swap (each flop grows by its scan twin's extra area, 0.073 um2 for
+  SDFHx1). At 39,173 cells and 10,601 flops that gives 142.992 x 95.310 um.
+  The width is a multiple of 0.432 um so that tile pins stay on the top's
+  tracks in every placement.
+* Tile pins: ``desc_*``, ``cmd_*``, ``clk``, ``rst_n`` and scan on the band
+  edge, ``out_*`` on the die edge. The south row is mirrored, so every tile
+  turns its band edge to the band.
+* Top: tiles 2.7 um inside the north and south edges with 4.32 um channels,
+  so the die is ``2 x 2.592 + 4 x tile width + 3 x 4.32`` wide and
+  ``2 x 2.7 + 2 x tile height + band`` tall.
+* Band: its height comes from the horizontal tracks at the cut past an
+  upright SRAM, filled to at most 56%. The cut past ``u_pb_ram0`` carries
+  1,310 nets (the record into the shared channel, the west half of the
+  descriptor, the commands of four tiles and scan), which gives 82.08 um.
+  Global route confirmed it: 70.2 um gave 79 tracks of overflow, 78.84 um
+  gave 8 and 82.08 um gave 1 (top runs, record ``top_placed_timing``).
+* SRAMs stand upright in the band, ``u_vq_ram`` in the west with its pins
+  east, and ``u_pb_ram0`` and ``u_pb_ram1`` facing each other across one
+  channel. Setup sits in a 110 um gap between the vertex queue and the
+  buffers, which its area at placement density needs. Each SRAM keeps a soft
+  strip along its pin edge for about five hold buffers an input.
+
+Power grid and IR
+-----------------
+
+The requirement is 3% per rail at 1.25 times full-load power. The drops of the
+two levels add, so we allow 0.8% from the tile's pins to its cells and 1.6%
+from the bumps to the tile pins and the band's cells. The grid is M1 and M2
+rails, M5 and M6 straps in both levels, M7 straps over the whole die landing
+on the tiles' M6 pins, an M8 mesh and wide M9 under the bumps, which stand on
+a 40 um grid, VDD and VSS alternating. Hand estimates at the busy tile's
+current density (3.6 uA/um2) give 0.41% in the tile and 0.9% (tile pins) to
+1.3% (band cells) at the top. The placed tile's grid analysis gave 0.52%.
+These figures rest on the placed design only.
+
+Clock tree budget
+-----------------
+
+Figures at SS. The core clock may take at most 595 ps from ``clk`` to any flop:
+260 ps of top trunk from the west pin to the band's middle and out to the
+eight tile clock pins, 290 ps from a tile's pin to its flops through the root
+gate and one leaf gate, and 45 ps kept. The top's own flops are delayed to the
+tiles' arrival. The register clock may take 714 ps: the same trunk to the
+divider gate near ``u_regs``, then a local tree delayed to arrive with the
+core flops, so that skew over both clocks stays within 100 ps and the
+crossings need no hold padding. The tile has two gating levels and no more.
+
+Scan
+----
+
+Every flop except the reset synchronizers is swapped for its scan twin after
+the floorplan and stitched by location after a first global placement, into
+eight chains of equal length a tile. The top's chain k runs through its own
+segment and then chain k of tiles 0, 1, 2, 3, 7, 6, 5 and 4, with a lockup
+latch in front of each tile. ``scan_en`` reaches every scan enable and every
+clock gate's test enable through a buffer tree.
+
+Power targets
+-------------
+
+Full load is triangles of at least eight covered blocks, one every 4 cycles, at
+4x MSAA. Quarter load is two-block triangles at the same rate whose blocks land
+on tiles 0 and 1 only. Idle is the clock running with no triangles. A tile is
+busy in a cycle in which it owes a beat, and each of these testbench runs
+prints every tile's busy fraction and its output valid fraction. Idle and
+quarter-load standard-cell power must stay within 15% and 45% of full load,
+at SS. RVT is the default threshold, LVT is allowed where timing needs it, and
+SLVT is kept under 28% of cells.
