@@ -22,8 +22,8 @@ TILE_EQUIV := build/rast_tile/equiv
 # Synthesis of the top reads the tile's slow view once the tile has one, else its placed view.
 TILE_VIEW := $(firstword $(wildcard $(TILE_LAYOUT)/rast_tile_slow.lib $(TILE_LAYOUT)/rast_tile.lib))
 
-.PHONY: all check synth synth-tile synth-top place-tile place-top floorplan-tile eq-tile early early-tile \
-        early-top power-sources bench bench-tile bench-top mutants model design-files xcheck signoff versions \
+.PHONY: all check synth synth-tile synth-top place-tile place-top floorplan-tile floorplan-top eq-tile early early-tile \
+        early-top power-sources bench bench-tile bench-top mutants mutants-tile mutants-top model design-files xcheck signoff versions \
         clean FORCE
 
 all: check
@@ -87,6 +87,9 @@ $(TOP_LAYOUT)/3_place.def: $(TOP_LAYOUT)/inputs.sha
 floorplan-tile: $(TILE_LAYOUT)/3_place.def
 	scripts/check_floorplan.py rast_tile
 
+floorplan-top: $(TOP_LAYOUT)/3_place.def
+	scripts/check_floorplan.py rhea_rast
+
 # EQUIVALENCE
 # The placed tile, scan chains included, against the RTL in functional mode.
 eq-tile: $(TILE_EQUIV)/passed
@@ -109,7 +112,7 @@ early-tile: $(TILE_LAYOUT)/3_place.def
 	signoff run -j $(JOBS) signoff/rast_tile.toml --early $<
 
 # The tile's paths are judged here once the tile has a timing view for each corner.
-early-top: $(TOP_SYNTH)/rhea_rast.v power-sources
+early-top: $(TOP_LAYOUT)/3_place.def power-sources
 	signoff run -j $(JOBS) signoff/rhea_rast.toml --early $<
 
 # The top's bumps, on the straps of its layout once there is one.
@@ -127,7 +130,12 @@ bench-top: power-sources
 
 # The top's mutants draw from every module, the tile's included, so the landing checks run them
 # at the top alone. This run repeats the top's testbench first.
-mutants: power-sources
+mutants: mutants-tile mutants-top
+
+mutants-tile:
+	signoff run -j $(JOBS) signoff/rast_tile.toml --only lock,design,bench,mutants
+
+mutants-top: power-sources
 	signoff run -j $(JOBS) signoff/rhea_rast.toml --only lock,design,bench,mutants
 
 model:
@@ -155,8 +163,8 @@ xcheck:
 
 # CONTINUOUS INTEGRATION
 # Each step runs even after another fails, so that one landing shows every problem.
-CHECKS := design-files model xcheck synth-tile place-tile floorplan-tile eq-tile synth-top early-tile early-top \
-          bench-tile mutants
+CHECKS := design-files model xcheck synth-tile place-tile floorplan-tile eq-tile synth-top place-top floorplan-top \
+          early-tile early-top mutants-tile mutants-top
 
 check:
 	@passed=0; failed=0; \
@@ -170,7 +178,7 @@ check:
 # FULL SIGN-OFF
 # The project's own targets first (gated flops, SLVT share, floorplan and scan, four-state
 # reset), then a whole run of each level, the tile ahead of the top.
-signoff: synth place-tile floorplan-tile eq-tile xcheck power-sources
+signoff: synth place-tile floorplan-tile place-top floorplan-top eq-tile xcheck power-sources
 	scripts/netlist_stats.py $(TILE_LAYOUT)/3_place.v --min-gated 0.90 --max-slvt 0.28
 	scripts/netlist_stats.py $(TOP_SYNTH)/rhea_rast.v --min-gated 0.90 --max-slvt 0.28
 	signoff run -j $(JOBS) signoff/rast_tile.toml
