@@ -59,3 +59,33 @@ placement stage. Cells are synthesized cells; area is the die.
      - not run
      - 39,173, 142.992 x 95.310
      - ``tile_placed_timing``
+   * - U20
+     - top, on an earlier tile abstract
+     - placement
+     - -7.9
+     - -7.9
+     - not run
+     - 1
+     - not run
+     - 48,487, 584.928 x 276.480
+     - ``top_placed_timing``
+   * - P2
+     - tile, 32 lanes
+     - placement
+     - +7.22
+     - 0
+     - not run
+     - 6
+     - not run
+     - 39,173, 142.992 x 95.310
+     - ``second_placement``
+   * - P2
+     - top
+     - placement
+     - -27.73
+     - -103.96
+     - not run
+     - 23
+     - not run
+     - 47,431, 590.112 x 278.100
+     - ``second_placement``
