@@ -83,12 +83,13 @@ First review
      - high
      - a band of about 70 um sized from the cut, SRAM pins facing shared
        channels, no separate 512-bit bypass, descriptor in two halves
-     - top global route, overflow per layer in the SRAM columns (not yet
-       run)
+     - top global route at placement: 70.2 um overflowed 79 tracks, and
+       the band is now 82.08 um from the measured cut of 1,310 nets, with 1
+       to 23 tracks (runs U6 to U20 and P2)
    * - R11. The scan swap pushes a tile sized at 58% to 63 to 66%
      - medium
      - the tile outline is sized from the area after the swap
-     - floorplan check in CI
+     - floorplan check in CI (58.1% after the swap in run P2)
    * - R12. Full load of small triangles keeps tiles only 25% busy, the same
        work as quarter load
      - medium
