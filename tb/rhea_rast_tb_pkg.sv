@@ -1134,6 +1134,10 @@ package rhea_rast_tb_pkg;
     longint core_release_index;
     bit core_release_watch;
     bit core_release_upper;
+    bit rate_watch;
+    int rate_blocks [8];
+    longint rate_first [8];
+    longint rate_last [8];
 
     task tri_step();
       // Pacing after an accept
@@ -1219,6 +1223,13 @@ package rhea_rast_tb_pkg;
           beat_taken(n, blk_data[n]);
           if (measuring)
             window_beats++;
+          if (rate_watch) begin
+            if (blk_data[n][91:90] == 2'd0)
+              rate_blocks[n]++;
+            if (rate_first[n] < 0)
+              rate_first[n] = cycle;
+            rate_last[n] = cycle;
+          end
         end
         last_valid[n] = blk_valid[n] === 1'b1;
         last_ready[n] = ready_next[n];
@@ -1582,6 +1593,43 @@ package rhea_rast_tb_pkg;
       return tri_make(vx[0], vy[0], vz[0], vx[1], vy[1], vz[1], vx[2], vy[2], vz[2], next_tag());
     endfunction
 
+    // Cosine times 4096 in steps of 15 degrees
+    function int cosine(input int step);
+      int table_value [24];
+      table_value = '{4096, 3956, 3547, 2896, 2048, 1060, 0, -1060, -2048, -2896, -3547, -3956,
+                      -4096, -3956, -3547, -2896, -2048, -1060, 0, 1060, 2048, 2896, 3547, 3956};
+      return table_value[(step % 24 + 24) % 24];
+    endfunction
+
+    // A triangle with vertices 24000 to 30000 pixels from a point. They lie 90 to 150 degrees
+    // apart as seen from the point, which keeps it more than 6000 pixels inside every edge.
+    function logic [255:0] tri_around(input longint cx, input longint cy);
+      longint vx [3], vy [3];
+      int turn;
+      turn = random_range(0, 23);
+      for (int k = 0; k < 3; k++) begin
+        int step;
+        longint radius;
+        step = turn + 8 * k + random_range(-1, 1);
+        radius = 256 * longint'(random_range(24000, 30000));
+        vx[k] = clamp_coord(cx + radius * cosine(step) / 4096);
+        vy[k] = clamp_coord(cy + radius * cosine(step - 6) / 4096);
+      end
+      return tri_make(vx[0], vy[0], random32(), vx[1], vy[1], random32(), vx[2], vy[2], random32(), next_tag());
+    endfunction
+
+    // Edge k from lower left to upper right with A = B = 0x60000 through a point, inside below it
+    function logic [255:0] tri_diagonal(input int k, input longint cx, input longint cy);
+      longint vx [3], vy [3];
+      vx[k] = cx - 24'h30000;
+      vy[k] = cy + 24'h30000;
+      vx[(k + 1) % 3] = cx + 24'h30000;
+      vy[(k + 1) % 3] = cy - 24'h30000;
+      vx[(k + 2) % 3] = cx + 24'h30000;
+      vy[(k + 2) % 3] = cy + 24'h30000;
+      return tri_make(vx[0], vy[0], 32'h1000_0000, vx[1], vy[1], 32'h5000_0000, vx[2], vy[2], 32'h9000_0000, next_tag());
+    endfunction
+
     // A triangle of a few pixels anywhere
     function logic [255:0] tri_tiny();
       longint cx, cy;
@@ -1764,6 +1812,39 @@ package rhea_rast_tb_pkg;
       feed_push(tri_make(0, top, 32'hFFFF_FFFF, 0, top - 8000, 0, 8000, top, 32'h0000_00FF, next_tag()));
       feed_push(tri_make(1000, 1000, 0, 1300, 1010, 32'hFFFF_FFFF, 1010, 1300, 12345, next_tag()));
       feed_push(tri_make(top - 600, 70000, 32'hFFFF_FFFF, top, 70100, 0, top - 300, 70600, 32'h8000_0000, next_tag()));
+
+      // A diagonal sliver across a plane just short of steep has error exponent 24, the
+      // smallest that sets bit 5 of the margin shift (e + 8).
+      feed_push(tri_make(40960, 40960, 32'h4000_0000, 113408, 113664, 32'h4000_4000, 43392, 40960, 32'hC000_0000, next_tag()));
+
+      // Edge deltas of 0x666666 and 0x199999 give the setup multipliers radix-4 digits of +2
+      // and -2 in every position. The 16 x 16 pixel scissor keeps the beats few.
+      directed_group(2, RESET_SAMPLE_POS, {16'h32AF, 16'h32A0}, {16'h32AF, 16'h32A0});
+      feed_push(tri_make(24'h080000, 24'h080000, 32'h1000_0000, 24'h6E6666, 24'h219999, 32'h8000_0000,
+                         24'h219999, 24'h6E6666, 32'hF000_0000, next_tag()));
+      feed_push(tri_make(24'h080000, 24'h080000, 32'h1000_0000, 24'h219999, 24'h6E6666, 32'h8000_0000,
+                         24'h6E6666, 24'h219999, 32'hF000_0000, next_tag()));
+      directed_group(2, RESET_SAMPLE_POS, {16'hC55F, 16'hC550}, {16'hC55F, 16'hC550});
+      feed_push(tri_make(24'hF00000, 24'hF00000, 32'h1000_0000, 24'h89999A, 24'hD66667, 32'h8000_0000,
+                         24'hD66667, 24'h89999A, 32'hF000_0000, next_tag()));
+
+      // Large triangles seen through one walker window, whose edge values have high bits set there
+      directed_group(2, RESET_SAMPLE_POS, {16'd30015, 16'd29984}, {16'd30015, 16'd30000});
+      for (int i = 0; i < 48; i++)
+        feed_push(tri_around(256 * 30000, 256 * 30008));
+
+      // Edges with A = B = 0x60000 through a window, one for each edge number. The tile forms
+      // 3A and 3B with a carry out of bit 19 that must stop below bit 24.
+      directed_group(2, RESET_SAMPLE_POS, {16'd4031, 16'd4000}, {16'd3015, 16'd3000});
+      for (int k = 0; k < 3; k++)
+        feed_push(tri_diagonal(k, 256 * 4016 + 100, 256 * 3008 + 37));
+
+      // The walk starts in the right window of the box and steps left into one whose corner
+      // value for the vertical edge 0 is just above 2^41, where the high bits of the left step
+      // take a carry.
+      directed_group(2, RESET_SAMPLE_POS, {16'd32063, 16'd32000}, {16'd32671, 16'd32656});
+      feed_push(tri_make(8456192, 25600, 32'h1000_0000, 8456192, 8414208, 32'h2000_0000,
+                         4261888, 8414208, 32'h3000_0000, next_tag()));
 
       // Shared edges of full-screen quads, clipped to small windows at the extremes
       begin
@@ -2056,6 +2137,10 @@ package rhea_rast_tb_pkg;
       axi_write_wait(400);
       r_delay = 0;
       expect_status(3'b100, "in core reset");
+
+      // A configuration write taken in core reset completes before the reset ends
+      axi_write_start(ADDR_SAMPLE_POS, 32'h5A3C_9617, 4'hF);
+      axi_write_wait(60);
       run(4);
       feed_head = feed_tail;
       offering = 0;
@@ -2257,6 +2342,60 @@ package rhea_rast_tb_pkg;
       $display("FIGURE lanes %0d", id[7:0]);
       drain(20000);
       final_check();
+      rejected_block_rate(id[7:0]);
+    endtask
+
+    // Blocks with no accepted quarter cost an origin cycle and no lane cycle, so a tile whose
+    // covered blocks alternate with such blocks keeps the lane rate of a fully covered block.
+    task rejected_block_rate(input int lanes);
+      ready_all(100);
+
+      // Tiles 0 and 4 get block 0 of each row, which the left edge at x = 8.43 to 8.5 pixels
+      // leaves empty although its region is accepted, and block 4, which is fully covered.
+      // Tiles 2 and 6 get the same 16 pixels to the right.
+      block_rate(tri_make(2176, 0, 32'h1000, 512000, 0, 32'h2000, 0, 24'hFFFFFF, 32'h3000, next_tag()),
+                 {16'd39, 16'd0}, 0, lanes);
+      block_rate(tri_make(6272, 0, 32'h1000, 512000, 0, 32'h2000, 4096, 24'hFFFFFF, 32'h3000, next_tag()),
+                 {16'd55, 16'd16}, 2, lanes);
+
+      // Tiles 1 and 5 get block 1, and block 5, whose only column in the box starts exactly on
+      // the vertical right edge at x = 40 pixels, where every corner of its quarters is outside.
+      // Tiles 3 and 7 get the same 16 pixels to the right.
+      block_rate(tri_make(0, 0, 32'h1000, 10240, 0, 32'h2000, 10240, 24'hFFFFFF, 32'h3000, next_tag()),
+                 {16'd40, 16'd8}, 1, lanes);
+      block_rate(tri_make(0, 0, 32'h1000, 14336, 0, 32'h2000, 14336, 24'hFFFFFF, 32'h3000, next_tag()),
+                 {16'd56, 16'd24}, 3, lanes);
+    endtask
+
+    // One triangle through rows 0 to 511, which gives 32 covered blocks on stream n and on
+    // stream n + 4 and at most one in each block row pair on the others, so that no other tile
+    // holds the two back
+    task block_rate(input logic [255:0] data, input logic [31:0] scissor_x, input int stream, input int lanes);
+      int per_block;
+
+      configure(32'h2, RESET_SAMPLE_POS, scissor_x, {16'd511, 16'd0});
+      for (int n = 0; n < 8; n++) begin
+        rate_blocks[n] = 0;
+        rate_first[n] = -1;
+        rate_last[n] = -1;
+      end
+      rate_watch = 1;
+      feed_push(data);
+      drain(4000);
+      rate_watch = 0;
+      final_check();
+
+      per_block = 4 * 4 * 16 / lanes;
+      for (int n = stream; n < 8; n += 4) begin
+        longint span;
+        span = rate_last[n] - rate_first[n];
+        $display("rejected blocks: %0d blocks on stream %0d in %0d cycles", rate_blocks[n], n, span);
+        if (rate_blocks[n] != 32)
+          fail($sformatf("rejected blocks: %0d blocks on stream %0d, expected 32", rate_blocks[n], n));
+        else if (span > (rate_blocks[n] - 1) * per_block + 8)
+          fail($sformatf("rejected blocks: stream %0d took %0d cycles for %0d blocks at %0d cycles a block",
+                         n, span, rate_blocks[n], per_block));
+      end
     endtask
 
     task test_quarter();
@@ -2408,6 +2547,7 @@ package rhea_rast_tb_pkg;
       latency_accept = -1;
       latency_worst = 0;
       latency_samples = 0;
+      rate_watch = 0;
       core_release_index = 0;
       core_release_watch = 0;
       core_release_upper = 0;
