@@ -36,7 +36,9 @@ Levels
 
 The tile is a hardened partition with its own abstract, timing views and GDS.
 The top instantiates it with no parameter override. ``LANES`` in ``rast_tile``
-sets the number of coverage lanes, 32 or 64.
+sets the number of coverage lanes, 32 or 64. It is 32, because the first
+synthesis gave 41,134 cells a tile at 32 lanes and 46,854 at 64, and 32 is the
+nearer to the planned 27,000 (run record ``lanes_choice``).
 
 Data flow
 ---------
@@ -414,9 +416,12 @@ accepted quarter costs one origin cycle.
 Throughput and latency
 ----------------------
 
-At 4x MSAA a tile finishes a fully covered block in 4 lane cycles and emits 4
-beats in 4 cycles, so 8 tiles give 2 blocks per cycle, and an edge block with
-rejected quarters takes fewer lane cycles. The walker offers up to 8 blocks a
+At 4x MSAA a 64-lane tile finishes a fully covered block in 4 lane cycles and
+emits 4 beats in 4 cycles, so 8 tiles give 2 blocks per cycle, and an edge
+block with rejected quarters takes fewer lane cycles. With 32 lanes a fully
+covered block takes 8 lane cycles and the rate halves, and skipped quarters
+count for twice as much. The throughput run gives 1502 blocks per kcycle at 32
+lanes, 3004 at 64-lane scale against the goal of 2000. The walker offers up to 8 blocks a
 cycle. The bench prints ``FIGURE blocks_per_kcycle`` and ``FIGURE lanes`` in the
 throughput run only.
 
