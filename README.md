@@ -29,11 +29,11 @@ runs of `runs/README.rst` (SS, 5% OCV, 28 ps uncertainty, ideal clocks).
 |---|---|---|---|---|
 | Tile placed worst setup slack | -47 ps or better at placement | +7.22 ps | placed run P2 | met |
 | Top placed worst setup slack | -47 ps or better at placement | -27.73 ps | placed run P2 | met |
-| Throughput at 64-lane scale | at least 2000 blocks per kcycle | 3000 (1500 at 32 lanes) | bench, throughput run | met |
+| Throughput at 64-lane scale | at least 2000 blocks per kcycle | 3004 (1502 at 32 lanes) | bench, throughput run | met |
 | Latency, accept to first beat | at most 40 cycles | 38 cycles | bench, latency run | met |
 | Tile synthesized cells | at most 54,000 (estimate 27,000) | 39,173 | synthesis, run P2 | met, estimate exceeded |
 | Top synthesized cells | at most 35,000 x 1.5 (estimate 17,500) | 47,431 | synthesis, run P2 | within the size bar of 52,500, estimate exceeded |
-| Flops behind clock gates | at least 90% | tile 100%, top 95.4% | synthesis report | met at synthesis |
+| Flops behind clock gates | at least 90% | tile 100%, top 94.9% | synthesis, run P2 | met at synthesis |
 | SLVT share of cells | at most 28% | 0% (RVT and LVT only) | synthesis libraries | met |
 | Clock insertion, skew | 595 ps, 714 ps, 100 ps | not measured | needs clock trees | open |
 | Idle and quarter-load power | 15% and 45% of full load | not measured | needs extracted netlists | open |
@@ -50,9 +50,9 @@ The test command is
     make check
 
 which runs the model checks, the four-state reset check, synthesis and
-placement of the tile with the floorplan and scan check, equivalence of the
-placed tile against the RTL, synthesis of the top, the early sign-off runs of
-both levels, the testbench at both levels and the mutant runs. CI runs it from
+placement of both levels with the floorplan and scan checks, equivalence of
+the placed tile against the RTL, the early sign-off runs of both levels on
+their placed layouts, and the testbench and mutant runs at both levels. CI runs it from
 `.ci/run` on a clean clone. `make signoff` takes both levels through the
 layout scripts and runs the whole sign-off.
 
