@@ -40,7 +40,7 @@ runs of `runs/README.rst` (SS, 5% OCV, 28 ps uncertainty, ideal clocks).
 | Static IR drop, 3% per rail | 0.8% tile, 1.6% top | tile 0.52% at placement (estimate) | grid analysis of the placed tile | open |
 | Setup and hold, all modes and corners | sign-off | not run | needs routing | open |
 | DRC, LVS | sign-off | not run | needs GDS | open |
-| Mutants | sign-off bars | tile met; top 25 of 30 over all modules (83%, bar 85%) | sign-off mutant runs | open at the top |
+| Mutants | sign-off bars | tile 28 of 30 and 18 of 20 in control; top 27 of 30 and 18 of 20 | sign-off mutant runs, after the testbench's additions in `6d0b38c` | met |
 | Coverage | 90% lines and branches | not run | from RTL freeze | open |
 
 ## Using the repository
@@ -98,9 +98,10 @@ Open:
 - Clock trees, routing, ECO, GDS, the hand-off views and a whole sign-off run
   of either level have not been done. Every check that needs them stands in
   `signoff/pending`.
-- The top's mutant run catches 25 of 30 mutants over all modules (83%, bar
-  85%); the bar in control logic is met. The survivors are in the run's
-  `mutants.csv`, and the testbench gains a check for each one caught.
+- Some surviving mutants change no port behaviour (a clock gate's test pin,
+  a reload of data that does not change, a reset value that a reset upstream
+  already covers). The testbench note lists them with the reason; two of them
+  rest on analysis rather than proof.
 - Coverage is not measured yet; it joins at RTL freeze.
 - Clock insertion and skew, idle and quarter-load power, SRAM enables on idle
   cycles, IR drop at each tile placement and the scan shift simulation need
