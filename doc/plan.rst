@@ -325,8 +325,11 @@ Tile ports
      - 1, 1, 160
      - output stream, registered at the pins
 
-Every tile input is registered at the pin and every output comes from a
-register. Dispatch drives the band repeaters directly, and the repeater stage
+Every tile input except ``out_ready`` is registered at the pin, and every
+output comes from a register. ``out_ready`` goes straight to the output
+register's load, because a ready seen a cycle late could not give both one
+beat a cycle and a held beat without a skid buffer. The top wires
+``blkN_ready`` to it directly. Dispatch drives the band repeaters directly, and the repeater stage
 is the first register of each link, so a command reaches the tile's input
 register two cycles after dispatch decides it. The top holds 8 descriptor
 credits and 16 command credits for each tile. The tile returns a command credit when a command leaves its block queue,

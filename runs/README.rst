@@ -49,6 +49,166 @@ placement stage. Cells are synthesized cells; area is the die.
      - not run
      - 38,358, 141.696 x 94.500
      - ``tile_placed_timing``
+   * - T1
+     - tile, corner compressor, per-edge select copies
+     - placement
+     - -25.73
+     - -26.39
+     - not run
+     - not read
+     - not run
+     - 39,108
+     - ``tile_placed_timing``
+   * - T2
+     - tile, queue bypass select register
+     - placement
+     - -26.31
+     - -304.93
+     - not run
+     - not read
+     - not run
+     - 38,675
+     - ``tile_placed_timing``
+   * - T3
+     - tile, corner sign by prefix carry, descriptor select copy
+     - placement
+     - -8.64
+     - -8.64
+     - not run
+     - not read
+     - not run
+     - 38,546
+     - ``tile_placed_timing``
+   * - T4
+     - tile, multiples of three by prefix carry
+     - placement
+     - -14.83
+     - -14.83
+     - not run
+     - not read
+     - not run
+     - 39,314
+     - ``tile_placed_timing``
+   * - T5
+     - tile, one prefix adder for every sum, reverted
+     - placement
+     - -39.30
+     - -180.79
+     - not run
+     - not read
+     - not run
+     - 40,131
+     - ``tile_placed_timing``
+   * - T6
+     - tile, depth tree's own Booth digits
+     - placement
+     - -8.52
+     - -10.11
+     - not run
+     - not read
+     - not run
+     - 39,418
+     - ``tile_placed_timing``
+   * - T8
+     - tile, half select per edge and slot, reverted
+     - placement
+     - -54.67
+     - -654.52
+     - not run
+     - not read
+     - not run
+     - 39,154
+     - ``tile_placed_timing``
+   * - U0
+     - top, baseline, band 70.2 um
+     - placement
+     - -109.3
+     - -594.7
+     - not run
+     - 591
+     - not run
+     - 50,246
+     - ``top_placed_timing``
+   * - U2
+     - top, setup gap 110.16 um
+     - placement
+     - -83.8
+     - -314.8
+     - not run
+     - 355
+     - not run
+     - 50,246
+     - ``top_placed_timing``
+   * - U5
+     - top, stream synchronizers, dispatch and setup fixes
+     - placement
+     - -46.7
+     - -132.7
+     - not run
+     - 472
+     - not run
+     - 47,884
+     - ``top_placed_timing``
+   * - U6
+     - top, band 82.08 um
+     - placement
+     - -0.8
+     - -0.8
+     - not run
+     - 1
+     - not run
+     - 48,123
+     - ``top_placed_timing``
+   * - U10
+     - top, walker region tests on the registered corner
+     - placement
+     - +11.6
+     - 0
+     - not run
+     - 3
+     - not run
+     - 46,841
+     - ``top_placed_timing``
+   * - U11
+     - top, U10 with a 70.2 um band
+     - placement
+     - -4.7
+     - -8.9
+     - not run
+     - 79
+     - not run
+     - 46,841
+     - ``top_placed_timing``
+   * - U13
+     - top, U10 with a 78.84 um band
+     - placement
+     - -16.5
+     - -16.5
+     - not run
+     - 8
+     - not run
+     - 46,841
+     - ``top_placed_timing``
+   * - U16
+     - top, setup writing the SRAMs directly, reverted
+     - placement
+     - -48.8
+     - -230.4
+     - not run
+     - 2
+     - not run
+     - 46,916
+     - ``top_placed_timing``
+   * - U17
+     - top, direct write reverted
+     - placement
+     - +4.2
+     - 0
+     - not run
+     - 1
+     - not run
+     - 48,240
+     - ``top_placed_timing``
    * - T7
      - tile, 32 lanes
      - placement
@@ -89,3 +249,6 @@ placement stage. Cells are synthesized cells; area is the die.
      - not run
      - 47,431, 590.112 x 278.100
      - ``second_placement``
+
+The CI runs of the landing, with short excerpts of the sign-off command's
+reports, are in ``landing_checks``.

@@ -52,4 +52,7 @@ Placed cells over all levels are ``8 x 41,667 + 57,340 = 390,676``, against
 the requirements' estimate of about 234,000. The tile holds 1.5 times its
 estimate of 27,000 cells and the top 2.7 times its 17,500.
 
+The pictures of both placed levels from this run are
+``doc/images/rast_tile_placed.png`` and ``doc/images/rhea_rast_placed.png``.
+
 Not run: clock trees, routing, hold, the top's IR analysis, DRC and LVS.
