@@ -12,7 +12,8 @@ faces. The target is ASAP7 at 1.06 GHz (943 ps) at SS, 0.63 V, 100 C.
 ![Placed tile](doc/images/rast_tile_placed.png)
 
 The picture is the placed tile (`rast_tile`, 142.992 x 95.310 um, 60% placed
-utilization, M5 and M6 straps drawn), from placement run P2 of `runs/`.
+utilization, M5 and M6 straps drawn), from placement run P2 of `runs/`. The
+placed top of the same run is `doc/images/rhea_rast_placed.png`.
 
 **Status: not signed off.** Both levels are synthesized at full size and
 placed on their floorplans. Clock trees, routing, GDS and the whole sign-off
@@ -112,5 +113,13 @@ Open:
 - Placed slack moves by 30 to 40 ps between runs, because placement repairs
   only slew and load. The top's worst path is the area magnitude into setup's
   reciprocal (-27.7 ps).
+- Setup, the walker's load stage and the tile's origin stage each carry
+  their own Booth multiplier code (setup's shared booth modules, the walker's
+  own digit function, and the tile's product trees). One set of modules would
+  serve all three. Each was timed where it stands, so merging them waits for
+  a change that reruns the placement of both levels.
+- The lane count stands twice: as the tile's ``LANES`` default and in the ID
+  register's constant in ``rast_regs``. The throughput run's block-rate check
+  reads the lane count from ID and fails if the two disagree.
 - Latency is 38 of the 40 cycles allowed, so a further pipeline stage anywhere
   on the path needs a cycle found elsewhere.
