@@ -120,6 +120,7 @@ Open:
   a change that reruns the placement of both levels.
 - The lane count stands twice: as the tile's ``LANES`` default and in the ID
   register's constant in ``rast_regs``. The throughput run's block-rate check
-  reads the lane count from ID and fails if the two disagree.
+  reads the lane count from ID, so an ID above the tile's count fails it, but
+  an ID below it is not caught.
 - Latency is 38 of the 40 cycles allowed, so a further pipeline stage anywhere
   on the path needs a cycle found elsewhere.
