@@ -5,7 +5,7 @@ SYNTHESIZE = gatesyn tools/synth.tcl
 PROVE = tools/equiv.sh
 
 # PLACE AND ROUTE
-LAYOUT = laypnr -exit
+LAYOUT = LAYOUT_HOOKS=tools/hooks laypnr -exit
 
 # SIMULATION
 SIMULATE = poppy sim
