@@ -3,7 +3,7 @@ SHELL := bash
 .DELETE_ON_ERROR:
 .SUFFIXES:
 
-THREADS ?= 4
+THREADS ?= 8
 # Layout runs repeat exactly only at a fixed thread count, so sign-off's own jobs have a separate knob.
 JOBS ?= $(THREADS)
 include tools/tools.mk
@@ -11,7 +11,9 @@ include tools/tools.mk
 TILE_RTL := $(shell python3 scripts/design_files.py designs/rast_tile.json)
 TOP_RTL := $(shell python3 scripts/design_files.py design.json)
 KIT_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
-FLOW_SCRIPTS := $(sort $(wildcard flow/*.tcl flow/settings/*.tcl))
+PLACE_SCRIPTS := flow/setup.tcl flow/floorplan.tcl flow/outline_partition.tcl flow/outline_band.tcl flow/scan_swap.tcl \
+                 flow/pins.tcl flow/power_grid.tcl flow/power_mesh.tcl flow/place.tcl flow/scan_stitch.tcl flow/abstract.tcl
+HOOKS := $(sort $(wildcard tools/hooks/*.tcl))
 
 TILE_SYNTH := build/rast_tile/synth
 TOP_SYNTH := build/rhea_rast/synth
@@ -19,10 +21,12 @@ TILE_LAYOUT := build/rast_tile/layout
 TOP_LAYOUT := build/rhea_rast/layout
 TILE_EQUIV := build/rast_tile/equiv
 
+TILE_VIEWS := $(TILE_LAYOUT)/rast_tile_slow.lib $(TILE_LAYOUT)/rast_tile_typical.lib $(TILE_LAYOUT)/rast_tile_fast.lib
+
 # Synthesis of the top reads the tile's slow view once the tile has one, else its placed view.
 TILE_VIEW := $(firstword $(wildcard $(TILE_LAYOUT)/rast_tile_slow.lib $(TILE_LAYOUT)/rast_tile.lib))
 
-.PHONY: all check synth synth-tile synth-top place-tile place-top floorplan-tile floorplan-top eq-tile early early-tile \
+.PHONY: all check synth synth-tile synth-top place-tile place-top cts-tile route-tile final-tile cts-top route-top final-top views-tile floorplan-tile floorplan-top eq-tile early early-tile \
         early-top power-sources bench bench-tile bench-top mutants mutants-tile mutants-top model design-files xcheck signoff versions \
         clean FORCE
 
@@ -65,7 +69,7 @@ place-tile: $(TILE_LAYOUT)/3_place.def
 place-top: $(TOP_LAYOUT)/3_place.def
 
 $(TILE_LAYOUT)/inputs.sha: FORCE | $(TILE_SYNTH)/rast_tile.v
-	@scripts/stamp.sh $@ $(TILE_SYNTH)/rast_tile.v constraints/rast_tile.func.sdc $(FLOW_SCRIPTS)
+	@scripts/stamp.sh $@ $(TILE_SYNTH)/rast_tile.v constraints/rast_tile.func.sdc $(PLACE_SCRIPTS) flow/settings/rast_tile.tcl
 
 $(TILE_LAYOUT)/3_place.def: $(TILE_LAYOUT)/inputs.sha
 	@echo "placement: rast_tile"
@@ -75,7 +79,8 @@ $(TILE_LAYOUT)/3_place.def: $(TILE_LAYOUT)/inputs.sha
 	done
 
 $(TOP_LAYOUT)/inputs.sha: FORCE | $(TOP_SYNTH)/rhea_rast.v
-	@scripts/stamp.sh $@ $(TOP_SYNTH)/rhea_rast.v $(TILE_VIEW) constraints/rhea_rast.func.sdc $(FLOW_SCRIPTS)
+	@scripts/stamp.sh $@ $(TOP_SYNTH)/rhea_rast.v $(TILE_VIEW) constraints/rhea_rast.func.sdc $(PLACE_SCRIPTS) \
+	  flow/settings/rhea_rast.tcl
 
 $(TOP_LAYOUT)/3_place.def: $(TOP_LAYOUT)/inputs.sha
 	@echo "placement: rhea_rast"
@@ -83,6 +88,61 @@ $(TOP_LAYOUT)/3_place.def: $(TOP_LAYOUT)/inputs.sha
 	  DESIGN=rhea_rast THREADS=$(THREADS) $(LAYOUT) flow/$$stage.tcl > $(@D)/$$stage.log 2>&1 \
 	    || { tail -30 $(@D)/$$stage.log; exit 1; }; \
 	done
+
+# CLOCK TREE, ROUTING, ECO AND FINAL LAYOUT
+# One session a stage, each reading the last stage's database. The tree and the repairs load the
+# slow and the fast corner, so that hold is repaired where it binds.
+define layout_stages
+$(2)/$(3).sha: FORCE | $(2)/$(4).def
+	@scripts/stamp.sh $$@ $(2)/$(4).def flow/$(5).tcl flow/setup.tcl flow/settings/$(1).tcl flow/settings/$(1).routing.tcl constraints/$(1).func.sdc $(HOOKS) $(6)
+
+$(2)/$(3).def: $(2)/$(3).sha
+	@echo "$(5): $(1)"
+	@DESIGN=$(1) CORNERS="$(7)" THREADS=$(THREADS) $(LAYOUT) flow/$(5).tcl > $(2)/$(5).log 2>&1 \
+	  || { tail -30 $(2)/$(5).log; exit 1; }
+endef
+
+$(eval $(call layout_stages,rast_tile,$(TILE_LAYOUT),4_cts,3_place,cts,,slow fast))
+$(eval $(call layout_stages,rast_tile,$(TILE_LAYOUT),5_route,4_cts,route,,slow fast))
+$(eval $(call layout_stages,rast_tile,$(TILE_LAYOUT),6_eco,5_route,eco,,slow fast))
+$(eval $(call layout_stages,rast_tile,$(TILE_LAYOUT),6_final,6_eco,final,,slow))
+$(eval $(call layout_stages,rhea_rast,$(TOP_LAYOUT),4_cts,3_place,cts,$(TILE_VIEWS),slow fast))
+$(eval $(call layout_stages,rhea_rast,$(TOP_LAYOUT),5_route,4_cts,route,$(TILE_VIEWS),slow fast))
+$(eval $(call layout_stages,rhea_rast,$(TOP_LAYOUT),6_eco,5_route,eco,$(TILE_VIEWS),slow fast))
+$(eval $(call layout_stages,rhea_rast,$(TOP_LAYOUT),6_final,6_eco,final,$(TILE_VIEWS),slow))
+
+cts-tile: $(TILE_LAYOUT)/4_cts.def
+route-tile: $(TILE_LAYOUT)/5_route.def
+final-tile: $(TILE_LAYOUT)/6_final.gds
+cts-top: $(TOP_LAYOUT)/4_cts.def
+route-top: $(TOP_LAYOUT)/5_route.def
+final-top: $(TOP_LAYOUT)/6_final.gds
+
+# GDS
+# The routed DEF with the kit's cell layouts, and at the top the tile's own GDS, merged in.
+KIT_GDS := $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_R_220121a.gds $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds
+KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+           $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef
+LYT := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+
+$(TILE_LAYOUT)/6_final.gds: $(TILE_LAYOUT)/6_final.def scripts/def2gds.py
+	$(PYTHON_EXE) scripts/def2gds.py --def $< --lyt $(LYT) --lef $(KIT_LEF) --gds $(KIT_GDS) -o $@
+
+# The SRAMs have an abstract only, in the kit as here.
+$(TOP_LAYOUT)/6_final.gds: $(TOP_LAYOUT)/6_final.def $(TILE_LAYOUT)/6_final.gds scripts/def2gds.py
+	$(PYTHON_EXE) scripts/def2gds.py --def $< --lyt $(LYT) \
+	  --lef $(KIT_LEF) $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef $(TILE_LAYOUT)/rast_tile.lef \
+	  --gds $(KIT_GDS) $(TILE_LAYOUT)/6_final.gds --allow-empty 'fakeram7_64x256' -o $@
+
+# TILE VIEWS
+# Each timing view is written in a session with its corner alone, from the constraints without
+# the port drivers, so that no arc carries the clock driver or another corner's delays.
+views-tile: $(TILE_VIEWS)
+
+$(TILE_LAYOUT)/rast_tile_%.lib: $(TILE_LAYOUT)/6_final.def flow/views.tcl
+	@echo "views: rast_tile $*"
+	@DESIGN=rast_tile CORNERS=$* TILE_VIEWS=1 THREADS=$(THREADS) $(LAYOUT) flow/views.tcl > $(@D)/views_$*.log 2>&1 \
+	  || { tail -30 $(@D)/views_$*.log; exit 1; }
 
 floorplan-tile: $(TILE_LAYOUT)/3_place.def
 	scripts/check_floorplan.py rast_tile

@@ -19,12 +19,15 @@ if {![info exists ::env(TILE_VIEWS)]} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 }
 set_load 5 [all_outputs]
+# The valid leaves the tile for the top's reset gate in the band and comes back to the die edge,
+# so its pin drives a channel's length of wire, about 100 um.
+set_load 30 [get_ports out_valid]
 
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 
 # TILE BOUNDARY
-# Every input is registered at its pin and every output leaves a register, so each side of the
+# Every input but the ready is registered at its pin and every output leaves a register, so each side of the
 # boundary gets half the period.
 set half_period 471
 set inputs [get_ports -filter "direction == input" {rst_n desc_* cmd_* out_ready scan_in[*]}]
@@ -32,3 +35,6 @@ set_input_delay {*}$core -max $half_period $inputs
 set_input_delay {*}$core -min 0 $inputs
 set_output_delay {*}$core -max $half_period [all_outputs]
 set_output_delay {*}$core -min 0 [all_outputs]
+# The ready comes from the top's port with no register or buffer between, and the tile's flops
+# may sit up to 50 ps after the top's mean arrival, so the tile keeps that much hold in hand.
+set_input_delay {*}$core -min -50 [get_ports out_ready]

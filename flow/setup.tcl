@@ -2,6 +2,10 @@ set flow_dir [file dirname [file normalize [info script]]]
 set repo_dir [file dirname $flow_dir]
 set design $::env(DESIGN)
 source [file join $flow_dir settings $design.tcl]
+# Clock tree, routing and ECO settings are kept apart, so that changing them leaves the placement.
+if {[file exists [file join $flow_dir settings $design.routing.tcl]]} {
+  source [file join $flow_dir settings $design.routing.tcl]
+}
 
 proc env_or {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -29,16 +33,46 @@ foreach partition $partitions {
 }
 
 # LIBERTY
+# The settings name the slow views. A stage that repairs hold loads the fast views too, one
+# corner each, with CORNERS set to "slow fast".
+set corner_names [env_or CORNERS slow]
+set corner_tags {slow SS fast FF typical TT}
+
+proc corner_file {file corner} {
+  string map [list _SS_ _[dict get $::corner_tags $corner]_] $file
+}
+
 if {![info exists skip_liberty]} {
-  foreach lib [concat $liberty_files $macro_libs] {
-    read_liberty [file join $platform_dir $lib]
+  if {[llength $corner_names] > 1} {
+    define_corners {*}$corner_names
   }
-  foreach lib $partition_libs {
-    if {[file exists $lib]} {
-      read_liberty $lib
-    } else {
-      puts "WARNING: no timing view $lib, paths through the partition are not timed"
+  foreach corner $corner_names {
+    set option [expr {[llength $corner_names] > 1 ? [list -corner $corner] : {}}]
+    foreach lib $liberty_files {
+      read_liberty {*}$option [file join $platform_dir [corner_file $lib $corner]]
     }
+    foreach lib $macro_libs {
+      read_liberty {*}$option [file join $platform_dir $lib]
+    }
+    foreach lib $partition_libs {
+      set view [string map [list .lib _$corner.lib] $lib]
+      if {[file exists $view]} {
+        read_liberty {*}$option $view
+      } elseif {[file exists $lib]} {
+        read_liberty {*}$option $lib
+      } else {
+        puts "WARNING: no timing view $lib, paths through the partition are not timed"
+      }
+    }
+  }
+}
+
+# TOOL HOOKS
+# Steps that only the router of tools/ has are kept there, one file a hook, and sourced by name.
+proc hook {name} {
+  set folder [env_or LAYOUT_HOOKS ""]
+  if {$folder ne "" && [file exists [file join $folder $name.tcl]]} {
+    uplevel #0 [list source [file join $folder $name.tcl]]
   }
 }
 

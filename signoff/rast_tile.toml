@@ -53,6 +53,11 @@ what = "constant_output"
 names = ["out_data[156]", "out_data[157]", "out_data[158]", "out_data[159]"]
 reason = "the top four bits of an output beat are zero by the interface"
 
+[[allow]]
+what = "unread_input"
+names = ["desc_data[50]", "desc_data[51]", "desc_data[52]", "desc_data[53]", "desc_data[277]", "desc_data[278]", "desc_data[279]"]
+reason = "every sample lies on the 1/16-pixel grid, so the four low bits of the first folded constant of a beat never change a sign, and the top three bits of a descriptor beat are zero by the interface"
+
 # POWER
 [power]
 workload = "test=workload"

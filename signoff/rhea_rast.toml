@@ -57,6 +57,11 @@ what = "constant_output"
 names = ["s_axil_bresp", "s_axil_rresp", "blk*_data[156]", "blk*_data[157]", "blk*_data[158]", "blk*_data[159]"]
 reason = "every register response is OKAY, and the top four bits of an output beat are zero by the interface"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a lockup latch at every tile hop of a scan chain holds the last bit for half a cycle, because the tiles' flops are clocked apart from the top's"
+
 # RESETS
 [[crossing]]
 scheme = "reset"

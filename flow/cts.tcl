@@ -1,0 +1,156 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+read_stage 3_place
+set block [ord::get_db_block]
+set sdc [env_or SDC [file join $repo_dir constraints $design.func.sdc]]
+read_sdc $sdc
+hook constraints
+source [file join $platform_dir $rc_file]
+# The platform's clock wire figure is that of a thin layer. The tree is routed on M5 and up.
+set_wire_rc -clock -layer $clock_wire_layer
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# ROOT GATES
+# Each gate that drives a tree of its own is sized up before the tree is built, so that the tree
+# starts from a strong edge.
+foreach {pattern master} $root_gate_sizes {
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      $inst swapMaster [[ord::get_db] findMaster $master]
+    }
+  }
+}
+
+# DIRECT PORT NETS
+# A net from a partition's pin straight to a port crosses no rows, so a repair buffer on it would
+# land in the band and double its wire. Repairs leave these nets alone.
+set direct 0
+foreach net [$block getNets] {
+  if {[llength [$net getBTerms]] == 0} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] in $partitions} {
+      $net setDoNotTouch 1
+      incr direct
+      break
+    }
+  }
+}
+puts "direct port nets: $direct"
+
+# PORT BUFFERS
+# Every input that switches meets a buffer first. Clock ports get their tree instead.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net isDoNotTouch] || [$bterm getName] in $clock_ports} {
+    continue
+  }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![matches_any [[[$iterm getInst] getMaster] getName] $buffer_cells]} {
+      set bare 1
+    }
+  }
+  if {$bare} {
+    insert_buffer -buffer_cell $port_buffer_cell -net [$net getName] -buffer_name port_buffer -net_name port_net
+    puts "port buffer: [$bterm getName]"
+  }
+}
+
+# MACRO CLOCK PINS
+# The tree builder would give the SRAMs a macro tree of their own, clocked well before the flops
+# around them. Their clock pins are taken off the net now and joined to the nearest leaf of the
+# flops' tree once it is built.
+set detached {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $detached_clock_masters} {
+    set iterm [$inst findITerm $detached_clock_pin]
+    lappend detached $iterm [$iterm getNet]
+    $iterm disconnect
+  }
+}
+
+# CLOCK TREE
+set cts_options {}
+hook cts
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
+  -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
+  {*}$cts_options
+set_propagated_clock [all_clocks]
+
+proc tree_nets {net} {
+  set found [list $net]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [matches_any [[$inst getMaster] getName] $::cts_buffers]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend found {*}[tree_nets [$output getNet]]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc distance {iterm inst} {
+  lassign [$iterm getAvgXY] found x y
+  set box [$inst getBBox]
+  expr {abs($x - ([$box xMin] + [$box xMax]) / 2) + abs($y - ([$box yMin] + [$box yMax]) / 2)}
+}
+
+foreach {iterm net} $detached {
+  set best ""
+  foreach candidate [tree_nets $net] {
+    set driver [$candidate getFirstOutput]
+    if {$driver eq "NULL" || [$candidate getName] eq [$net getName]} {
+      continue
+    }
+    set gap [distance $iterm [$driver getInst]]
+    if {$best eq "" || $gap < $best_gap} {
+      set best $candidate
+      set best_gap $gap
+    }
+  }
+  if {$best eq ""} {
+    set best $net
+  }
+  $iterm connect $best
+  puts "macro clock: [[$iterm getInst] getName] on [$best getName]"
+}
+
+# PORT BUDGETS
+# The port delays count from the tree's mean arrival, so the constraints are read again now
+# that the tree stands.
+set ::clock_tree_built 1
+read_sdc $sdc
+hook constraints
+
+# REPAIR
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+# REPORTS
+estimate_parasitics -placement
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -format end -group_path_count 5
+report_checks -path_delay max
+report_checks -path_delay min
+report_design_area
+
+write_stage 4_cts

@@ -1,0 +1,25 @@
+# CLOCK TREE
+# The tiles' clock pins are sinks with the tiles' own insertion, so the tree delays the top's
+# flops to meet them. The SRAMs join the flops' tree after it is built.
+set root_gate_sizes {}
+set clock_wire_layer M5
+set cts_root_buffer BUFx12f_ASAP7_75t_L
+set cts_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_cluster_size 20
+set cts_cluster_diameter 30
+set detached_clock_masters {fakeram7_64x256}
+set detached_clock_pin clk
+set port_buffer_cell BUFx4f_ASAP7_75t_R
+
+# GLOBAL ROUTE
+set route_adjustment 0.2
+
+# REPAIR
+# Hold is repaired to zero, because the timer already takes the switching neighbours into hold.
+set setup_margin 10
+set hold_margin 0
+set eco_setup_margin 5
+set eco_hold_margin 5
+
+# FILL
+set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
