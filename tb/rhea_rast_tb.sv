@@ -107,8 +107,9 @@ module rhea_rast_tb;
     forever #(period / 2.0) clk = ~clk;
   end
 
-  // Scan is not used in function mode
-  initial scan_clk = 1'b0;
+  // Scan clock follows clk only for the shift-mode reset check
+  logic scan_clock_on = 1'b0;
+  assign scan_clk = scan_clock_on & clk;
 
   // BENCH
   rast_bench bench;
@@ -177,6 +178,7 @@ module rhea_rast_tb;
     scan_mode = bench.scan_mode;
     scan_en = bench.scan_en;
     scan_in = bench.scan_in;
+    scan_clock_on = bench.scan_clock_on;
     -> bench_stepped;
   end
 

@@ -339,6 +339,7 @@ package rhea_rast_tb_pkg;
     logic scan_mode;
     logic scan_en;
     logic [7:0] scan_in;
+    logic scan_clock_on;
 
     // RUN STATE
     real period_ns;
@@ -925,6 +926,11 @@ package rhea_rast_tb_pkg;
     logic [31:0] wr_data;
     logic [3:0] wr_strb;
     int wr_state;                    // 0 idle, 1 offered, 2 waiting for the response
+    int wr_split;                    // 0 address and data together, 1 address first, 2 data first
+    int wr_lead;                     // reg_clk edges between the two halves of a split write
+    int split_wait;
+    bit aw_done;
+    bit w_done;
     bit wr_done;
     bit wr_config;
     longint wr_taken;
@@ -970,6 +976,9 @@ package rhea_rast_tb_pkg;
       rd_state = 0;
       wr_request = 0;
       rd_request = 0;
+      aw_done = 0;
+      w_done = 0;
+      split_wait = 0;
       b_last_valid = 0;
       r_last_valid = 0;
       s_axil_awvalid = 0;
@@ -980,7 +989,7 @@ package rhea_rast_tb_pkg;
     endtask
 
     task axi_step();
-      bit aw_fire, ar_fire, b_fire, r_fire, offer_write, offer_read, b_ready, r_ready;
+      bit aw_fire, w_fire, ar_fire, b_fire, r_fire, offer_address, offer_data, offer_read, b_ready, r_ready;
 
       if (!reg_rst_n)
         return;
@@ -1025,19 +1034,27 @@ package rhea_rast_tb_pkg;
       end
 
       // Requests
+      if (wr_state == 1 && (aw_done || w_done) && split_wait > 0)
+        split_wait--;
       if (wr_state == 0 && wr_request) begin
         wr_state = 1;
         wr_request = 0;
+        aw_done = 0;
+        w_done = 0;
+        split_wait = wr_lead;
       end
       if (rd_state == 0 && rd_request) begin
         rd_state = 1;
         rd_request = 0;
       end
-      offer_write = wr_state == 1;
+      // A split write offers its second half wr_lead reg_clk edges after the first is taken
+      offer_address = wr_state == 1 && !aw_done && (wr_split != 2 || (w_done && split_wait == 0));
+      offer_data = wr_state == 1 && !w_done && (wr_split != 1 || (aw_done && split_wait == 0));
       offer_read = rd_state == 1;
-      if (offer_write && s_axil_awready != s_axil_wready)
+      if (offer_address && offer_data && s_axil_awready != s_axil_wready)
         fail("write address and data not taken together");
-      aw_fire = offer_write && s_axil_awready && s_axil_wready;
+      aw_fire = offer_address && s_axil_awready;
+      w_fire = offer_data && s_axil_wready;
       ar_fire = offer_read && s_axil_arready;
 
       // Responses
@@ -1082,7 +1099,11 @@ package rhea_rast_tb_pkg;
         rd_taken = cycle;
         r_wait = r_delay;
       end
-      if (aw_fire) begin
+      if (aw_fire)
+        aw_done = 1;
+      if (w_fire)
+        w_done = 1;
+      if (wr_state == 1 && aw_done && w_done) begin
         model_write(wr_addr, wr_data, wr_strb);
         wr_state = 2;
         wr_taken = cycle;
@@ -1101,13 +1122,22 @@ package rhea_rast_tb_pkg;
       r_last_ready = r_ready;
       r_last_data = s_axil_rdata;
 
-      if (offer_write && !s_axil_awvalid) s_axil_awprot = 3'(random32());
+      if (offer_address && !s_axil_awvalid) s_axil_awprot = 3'(random32());
       if (offer_read && !s_axil_arvalid) s_axil_arprot = 3'(random32());
-      s_axil_awvalid = offer_write;
-      s_axil_wvalid = offer_write;
+      s_axil_awvalid = offer_address;
+      s_axil_wvalid = offer_data;
       s_axil_awaddr = wr_addr;
       s_axil_wdata = wr_data;
       s_axil_wstrb = wr_strb;
+
+      // Between the halves of a split write the idle channel carries another register's
+      // address or other data, so that only the values held at the handshake can be written.
+      if (wr_split != 0 && !offer_address)
+        s_axil_awaddr = 12'(4 * random_range(1, 4));
+      if (wr_split != 0 && !offer_data) begin
+        s_axil_wdata = random32();
+        s_axil_wstrb = 4'(random32());
+      end
       s_axil_arvalid = offer_read;
       s_axil_araddr = rd_addr;
       s_axil_bready = b_ready;
@@ -2023,6 +2053,32 @@ package rhea_rast_tb_pkg;
       axi_write(12'hFFC, 32'hFFFF_FFFF);
       check_registers();
 
+      // Address and data offered apart in both orders, some with a read of the same register
+      // between the halves, which must return the value from before the write
+      for (int i = 0; i < 12; i++) begin
+        logic [11:0] addr;
+        int waited;
+        addr = 12'(4 * random_range(0, 6));
+        wr_split = 1 + i % 2;
+        wr_lead = i < 4 ? i / 2 : random_range(0, 8);
+        axi_write_start(addr, random32(), i < 4 ? 4'hF : 4'(random32()));
+        if (wr_lead >= 5) begin
+          waited = 0;
+          while ((wr_request || !(aw_done || w_done)) && waited < 40) begin
+            step();
+            waited++;
+          end
+          axi_read(addr, value);
+          if (aw_done && w_done)
+            fail("split write finished before the read between its halves");
+        end
+        axi_write_wait(2000);
+        axi_read(addr, value);
+      end
+      wr_split = 0;
+      wr_lead = 0;
+      check_registers();
+
       // Read and write of one register on the same edge
       same_edge = 0;
       for (int i = 0; i < 4; i++) begin
@@ -2189,7 +2245,45 @@ package rhea_rast_tb_pkg;
         feed_push(tri_random());
       drain(20000);
       final_check();
+
+      // Core reset in shift mode with scan_en low and scan_clk following clk. The synchronizers
+      // are bypassed, so tri_ready must rise exactly two clk edges sooner than in function mode.
+      begin
+        longint function_edges, shift_edges;
+        release_edges(function_edges);
+        scan_clock_on = 1;
+        run(2);
+        scan_mode = 1;
+        run(4);
+        release_edges(shift_edges);
+        scan_mode = 0;
+        run(2);
+        scan_clock_on = 0;
+        run(4);
+        $display("core reset release: tri_ready after %0d clk edges in function mode, %0d in shift mode",
+                 function_edges, shift_edges);
+        if (shift_edges != function_edges - 2)
+          fail($sformatf("tri_ready rose %0d clk edges after the core reset in shift mode, expected %0d",
+                         shift_edges, function_edges - 2));
+      end
+      for (int i = 0; i < 12; i++)
+        feed_push(tri_random());
+      drain(20000);
+      final_check();
       check_registers();
+    endtask
+
+    // Core reset alone with nothing queued; clk edges from the release to tri_ready high
+    task release_edges(output longint edges);
+      core_reset_assert();
+      run(4);
+      core_reset_release();
+      core_release_watch = scan_mode == 1'b0;
+      for (int i = 0; i < 40 && tri_ready !== 1'b1; i++)
+        step();
+      edges = tri_ready === 1'b1 ? cycle - core_release_index : -1;
+      if (edges < 0)
+        fail("tri_ready did not rise after the core reset");
     endtask
 
     task test_reset_reg();
@@ -2570,6 +2664,9 @@ package rhea_rast_tb_pkg;
       scan_mode = 0;
       scan_en = 0;
       scan_in = '0;
+      scan_clock_on = 0;
+      wr_split = 0;
+      wr_lead = 0;
       wr_addr = '0;
       wr_data = '0;
       wr_strb = '0;
