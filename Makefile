@@ -94,7 +94,7 @@ $(TOP_LAYOUT)/3_place.def: $(TOP_LAYOUT)/inputs.sha
 # slow and the fast corner, so that hold is repaired where it binds.
 define layout_stages
 $(2)/$(3).sha: FORCE | $(2)/$(4).def
-	@scripts/stamp.sh $$@ $(2)/$(4).def flow/$(5).tcl flow/setup.tcl flow/settings/$(1).tcl flow/settings/$(1).routing.tcl constraints/$(1).func.sdc $(HOOKS) $(6)
+	@scripts/stamp.sh $$@ $(2)/$(4).def flow/$(5).tcl flow/setup.tcl flow/settings/$(1).tcl flow/settings/$(1).routing.tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc $(HOOKS) $(6)
 
 $(2)/$(3).def: $(2)/$(3).sha
 	@echo "$(5): $(1)"
@@ -105,11 +105,13 @@ endef
 $(eval $(call layout_stages,rast_tile,$(TILE_LAYOUT),4_cts,3_place,cts,,slow fast))
 $(eval $(call layout_stages,rast_tile,$(TILE_LAYOUT),5_route,4_cts,route,,slow fast))
 $(eval $(call layout_stages,rast_tile,$(TILE_LAYOUT),6_eco,5_route,eco,,slow fast))
-$(eval $(call layout_stages,rast_tile,$(TILE_LAYOUT),6_final,6_eco,final,,slow))
+$(eval $(call layout_stages,rast_tile,$(TILE_LAYOUT),6_shift,6_eco,shift,,fast))
+$(eval $(call layout_stages,rast_tile,$(TILE_LAYOUT),6_final,6_shift,final,,slow))
 $(eval $(call layout_stages,rhea_rast,$(TOP_LAYOUT),4_cts,3_place,cts,$(TILE_VIEWS),slow fast))
 $(eval $(call layout_stages,rhea_rast,$(TOP_LAYOUT),5_route,4_cts,route,$(TILE_VIEWS),slow fast))
 $(eval $(call layout_stages,rhea_rast,$(TOP_LAYOUT),6_eco,5_route,eco,$(TILE_VIEWS),slow fast))
-$(eval $(call layout_stages,rhea_rast,$(TOP_LAYOUT),6_final,6_eco,final,$(TILE_VIEWS),slow))
+$(eval $(call layout_stages,rhea_rast,$(TOP_LAYOUT),6_shift,6_eco,shift,$(TILE_VIEWS),fast))
+$(eval $(call layout_stages,rhea_rast,$(TOP_LAYOUT),6_final,6_shift,final,$(TILE_VIEWS),slow))
 
 cts-tile: $(TILE_LAYOUT)/4_cts.def
 route-tile: $(TILE_LAYOUT)/5_route.def
@@ -120,9 +122,9 @@ final-top: $(TOP_LAYOUT)/6_final.gds
 
 # GDS
 # The routed DEF with the kit's cell layouts, and at the top the tile's own GDS, merged in.
-KIT_GDS := $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_R_220121a.gds $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds
-KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef \
-           $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef
+KIT_GDS := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+           $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 LYT := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 
 $(TILE_LAYOUT)/6_final.gds: $(TILE_LAYOUT)/6_final.def scripts/def2gds.py

@@ -22,6 +22,20 @@ if {$timing_driven} {
   global_placement -density $place_density
 }
 
+# CLOCK ROOTS
+# The clock multiplexers and the divider gate are moved beside the clock pins, so that scan_clk
+# reaches both roots at one time and clk is buffered by the tree from the pin on. Legal placement
+# below puts them on the nearest free sites.
+if {[info exists clock_root_cells]} {
+  set root_pin [$block findBTerm $clock_root_pin]
+  lassign [[lindex [$root_pin getBPins] 0] getLocation] found pin_x pin_y
+  set core_box [$block getCoreArea]
+  foreach name $clock_root_cells {
+    [$block findInst $name] setLocation [expr {[$core_box xMin] + round($clock_root_inset * $dbu)}] $pin_y
+    puts "clock root: $name beside [$root_pin getName]"
+  }
+}
+
 # SCAN CHAINS
 source [file join $flow_dir scan_stitch.tcl]
 global_connect

@@ -1,10 +1,14 @@
 include = "signoff/rast_tile.limits.toml"
 design = "designs/rast_tile.json"
 
+# A run can judge a saved copy of the layout with -D layout=FOLDER.
+[vars]
+layout = "build/rast_tile/layout"
+
 [files]
 synth = "build/rast_tile/synth/rast_tile.v"
-def = "build/rast_tile/layout/6_final.def"
-gds = "build/rast_tile/layout/6_final.gds"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
 
 # MODES
 [[mode]]

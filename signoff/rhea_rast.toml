@@ -1,17 +1,16 @@
 include = ["signoff/rhea_rast.limits.toml", "build/rhea_rast/power_sources.toml"]
 design = "design.json"
 
-# The tile's views come from its own layout run, one timing view for each corner.
+# The tile's views come from its own layout run, one timing view for each corner. A run can judge
+# saved copies of both layouts with -D layout=FOLDER -D tile_layout=FOLDER.
 [vars]
-tile_lef = "build/rast_tile/layout/rast_tile.lef"
-tile_slow = "build/rast_tile/layout/rast_tile_slow.lib"
-tile_typical = "build/rast_tile/layout/rast_tile_typical.lib"
-tile_fast = "build/rast_tile/layout/rast_tile_fast.lib"
+layout = "build/rhea_rast/layout"
+tile_layout = "build/rast_tile/layout"
 
 [files]
 synth = "build/rhea_rast/synth/rhea_rast.v"
-def = "build/rhea_rast/layout/6_final.def"
-gds = "build/rhea_rast/layout/6_final.gds"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
 
 # MODES
 [[mode]]
@@ -40,9 +39,9 @@ model = ["rtl/models/fakeram7_64x256.v"]
 
 [[macro]]
 name = "rast_tile"
-lef = "$tile_lef"
-gds = "build/rast_tile/layout/6_final.gds"
-lib = { slow = "$tile_slow", typical = "$tile_typical", fast = "$tile_fast" }
+lef = "$tile_layout/rast_tile.lef"
+gds = "$tile_layout/6_final.gds"
+lib = { slow = "$tile_layout/rast_tile_slow.lib", typical = "$tile_layout/rast_tile_typical.lib", fast = "$tile_layout/rast_tile_fast.lib" }
 
 # SCAN
 [[inserted]]

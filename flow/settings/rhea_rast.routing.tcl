@@ -22,4 +22,5 @@ set eco_setup_margin 5
 set eco_hold_margin 5
 
 # FILL
-set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
+set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+  FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}

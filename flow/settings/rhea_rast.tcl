@@ -1,7 +1,8 @@
 # LIBRARIES
+# The walker's loop needs SLVT logic after the clock tree, so the top offers it to the repairs.
 set platform asap7
 set tech_lef lef/asap7_tech_1x_201209.lef
-set cell_lefs {lef/asap7sc7p5t_28_R_1x_220121a.lef lef/asap7sc7p5t_28_L_1x_220121a.lef}
+set cell_lefs {lef/asap7sc7p5t_28_R_1x_220121a.lef lef/asap7sc7p5t_28_L_1x_220121a.lef lef/asap7sc7p5t_28_SL_1x_220121a.lef}
 set macro_lefs {lef/fakeram7_64x256.lef}
 set macro_libs {lib/NLDM/fakeram7_64x256.lib}
 set partitions {rast_tile}
@@ -15,6 +16,10 @@ set liberty_files {
   lib/NLDM/asap7sc7p5t_OA_LVT_SS_nldm_211120.lib.gz
   lib/NLDM/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz
   lib/NLDM/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz
+  lib/NLDM/asap7sc7p5t_AO_SLVT_SS_nldm_211120.lib.gz
+  lib/NLDM/asap7sc7p5t_OA_SLVT_SS_nldm_211120.lib.gz
+  lib/NLDM/asap7sc7p5t_SIMPLE_SLVT_SS_nldm_211120.lib.gz
+  lib/NLDM/asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib.gz
 }
 set rc_file setRC.tcl
 set tracks_file openRoad/make_tracks.tcl
@@ -97,6 +102,9 @@ set v8_cut_pitch 0.114
 set grid_pin_layer M9
 
 # PLACEMENT
+set clock_root_cells {u_clocks.u_core_root.u_cell u_clocks.u_reg_root.u_cell u_clocks.u_divider_gate.u_cell}
+set clock_root_pin clk
+set clock_root_inset 2.0
 set place_density 0.6
 set timing_driven 1
 set routing_adjustment 0.25
