@@ -28,7 +28,7 @@ TILE_VIEW := $(firstword $(wildcard $(TILE_LAYOUT)/rast_tile_slow.lib $(TILE_LAY
 
 .PHONY: all check synth synth-tile synth-top place-tile place-top cts-tile route-tile final-tile cts-top route-top final-top views-tile floorplan-tile floorplan-top eq-tile early early-tile \
         early-top power-sources bench bench-tile bench-top mutants mutants-tile mutants-top model design-files xcheck signoff versions \
-        clean FORCE
+        flat-timing clock-insertion flat-timing-fault clock-insertion-fault ir-tiles ir-tiles-fault clean FORCE
 
 all: check
 
@@ -221,6 +221,94 @@ xcheck:
 	  echo "xcheck: the run without reset passed, so the check cannot see unknown outputs"; exit 1; \
 	else \
 	  grep -m1 'XCHECK FAIL' build/xcheck_fault.log; echo "xcheck: the run without reset fails, as it must"; \
+	fi
+
+# THE PROJECT'S OWN CHECKS ON THE FINAL LAYOUTS
+# Each reads the layouts, parasitics and power that the last whole sign-off run of each level
+# exported, so that every figure rests on the layout that sign-off judged.
+
+# Flat timing and clock insertion, both levels read flat with the top's clock tree through every
+# tile. CORNER in a SPEF path is replaced by SS or FF.
+FLAT_TOP_NETLIST ?= build/signoff/rhea_rast/layout/final.v
+FLAT_TILE_NETLIST ?= build/signoff/rast_tile/layout/final.v
+FLAT_TOP_SPEF ?= build/signoff/rhea_rast/parasitics/CORNER.spef
+FLAT_TILE_SPEF ?= build/signoff/rast_tile/parasitics/CORNER.spef
+FLAT_CLOCK_TREE ?= 1
+FLAT_EXCUSED ?=
+FLAT_MODES ?= func shift
+FLAT_CORNERS ?= SS FF
+FLAT_OUT ?= build/flat
+FLAT_INPUTS = TOP_NETLIST=$(FLAT_TOP_NETLIST) TILE_NETLIST=$(FLAT_TILE_NETLIST) CLOCK_TREE=$(FLAT_CLOCK_TREE) \
+  UNANNOTATED_EXCUSED="$(FLAT_EXCUSED)" THREADS=$(THREADS)
+
+flat-timing:
+	@mkdir -p $(FLAT_OUT)/timing; failed=0; \
+	for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	  log=$(FLAT_OUT)/timing/$$mode.$$corner.log; \
+	  $(FLAT_INPUTS) MODE=$$mode CORNER=$$corner REPORTS=$(FLAT_OUT)/timing/$$mode.$$corner \
+	    TOP_SPEF=$(subst CORNER,$$corner,$(FLAT_TOP_SPEF)) TILE_SPEF=$(subst CORNER,$$corner,$(FLAT_TILE_SPEF)) \
+	    $(LAYOUT) scripts/flat_timing.tcl > $$log 2>&1 || failed=1; \
+	  summary=$(FLAT_OUT)/timing/$$mode.$$corner/summary.txt; \
+	  if [ -f $$summary ]; then grep -E '^(setup|hold|fail:|flat timing)' $$summary; \
+	  else echo "flat timing $$mode $$corner: no summary, see $$log"; tail -3 $$log; failed=1; fi; \
+	done; done; \
+	[ $$failed -eq 0 ]
+
+clock-insertion:
+	@mkdir -p $(FLAT_OUT)/clock; log=$(FLAT_OUT)/clock/func.SS.log; failed=0; \
+	$(FLAT_INPUTS) MODE=func CORNER=SS REPORTS=$(FLAT_OUT)/clock/func.SS \
+	  TOP_SPEF=$(subst CORNER,SS,$(FLAT_TOP_SPEF)) TILE_SPEF=$(subst CORNER,SS,$(FLAT_TILE_SPEF)) \
+	  $(LAYOUT) scripts/clock_insertion.tcl > $$log 2>&1 || failed=1; \
+	if [ -f $(FLAT_OUT)/clock/func.SS/summary.txt ]; then cat $(FLAT_OUT)/clock/func.SS/summary.txt; \
+	else echo "clock insertion: no summary, see $$log"; tail -3 $$log; failed=1; fi; \
+	[ $$failed -eq 0 ]
+
+# Each must fail on a bad input: flat timing on a missing SPEF, on one tile's SPEF alone and on
+# the RVT Liberty alone; clock insertion on limits below what any tree reaches.
+FLAT_FAULT = $(MAKE) --no-print-directory FLAT_OUT=build/flat/fault
+
+flat-timing-fault:
+	@mkdir -p build/flat/fault
+	@if $(FLAT_FAULT) flat-timing FLAT_MODES=func FLAT_CORNERS=SS FLAT_TILE_SPEF=build/flat/none/CORNER.spef \
+	    > build/flat/fault/missing.log 2>&1; then \
+	  echo "flat timing passed without the tile's SPEF"; exit 1; fi
+	@grep -m1 'no tile SPEF' build/flat/fault/timing/func.SS.log
+	@if TILE_INSTANCES=u_tile0 $(FLAT_FAULT) flat-timing FLAT_MODES=func FLAT_CORNERS=SS \
+	    > build/flat/fault/one_tile.log 2>&1; then \
+	  echo "flat timing passed with seven tiles unextracted"; exit 1; fi
+	@grep -m1 'loaded nets have no parasitics' build/flat/fault/timing/func.SS/summary.txt
+	@if FLAVORS=RVT $(FLAT_FAULT) flat-timing FLAT_MODES=func FLAT_CORNERS=SS > build/flat/fault/rvt.log 2>&1; then \
+	  echo "flat timing passed with the LVT cells unread"; exit 1; fi
+	@grep -m1 'have no timing view' build/flat/fault/timing/func.SS/summary.txt
+	@echo "flat timing fails on a missing SPEF, on unextracted tiles and on cells without Liberty, as it must"
+
+clock-insertion-fault:
+	@mkdir -p build/flat/fault
+	@if CORE_LATENCY_LIMIT=1 REGISTER_LATENCY_LIMIT=1 SKEW_LIMIT=0.1 $(FLAT_FAULT) clock-insertion \
+	    > build/flat/fault/limits.log 2>&1; then \
+	  echo "clock insertion passed limits of 1 ps"; exit 1; fi
+	@grep -E '^fail: (clk insertion|reg_clk insertion|skew)' build/flat/fault/clock/func.SS/summary.txt
+	@echo "clock insertion fails on limits below the measured figures, as it must"
+
+# IR drop at each tile placement: the top's drop at each tile's supply pins plus the tile's own
+# worst drop, per rail, at 1.25 times full load.
+IR_TILE_DB ?= build/signoff/rast_tile/layout/final.def
+IR_TOP_DB ?= build/signoff/rhea_rast/layout/final.def
+IR_TILE_POWER ?= build/signoff/rast_tile/report.json
+IR_TOP_POWER ?= build/signoff/rhea_rast/report.json
+IR_SOURCES ?= build/rhea_rast/power_sources.toml
+IR_OPTIONS ?=
+
+ir-tiles: power-sources
+	scripts/ir_tiles.py --router "$(LAYOUT)" --threads $(THREADS) --tile-db $(IR_TILE_DB) --top-db $(IR_TOP_DB) \
+	  --tile-power $(IR_TILE_POWER) --top-power $(IR_TOP_POWER) --sources $(IR_SOURCES) $(IR_OPTIONS) -o build/ir
+
+# The last results judged again against a limit below their figure, which must fail.
+ir-tiles-fault:
+	@if scripts/ir_tiles.py --reuse --limit-pct 0.5 -o build/ir > build/ir/fault.log 2>&1; then \
+	  echo "ir-tiles: a limit of 0.5% passed, so the check cannot fail"; exit 1; \
+	else \
+	  tail -1 build/ir/fault.log; echo "ir-tiles: a limit below the figure fails, as it must"; \
 	fi
 
 # CONTINUOUS INTEGRATION

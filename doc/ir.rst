@@ -1,0 +1,317 @@
+IR drop at the tile placements
+==============================
+
+Rhea-RAST must hold its static IR drop to 3% of the supply on each rail (VDD
+and VSS) at 1.25 times full-load power, at SS (0.63 V), so at most 18.9 mV.
+The eight tile instances sit differently on the 40 um bump grid, so every
+placement is checked, not only one. The drops of the two levels add: a cell in
+a tile sees the top's drop from the bumps to the tile's M6 pins plus the
+tile's own drop from those pins to the cell. The plan (Power grid and IR)
+shares the limit as 0.8% inside the tile and 1.6% at the top.
+
+The sign-off command's ``ir`` check judges each level alone against its own
+share. ``scripts/ir_tiles.py`` adds the two levels for every tile instance and
+rail and compares the sum with the 3% limit.
+
+Method
+------
+
+Each level runs in two router sessions of ``scripts/ir_tiles.tcl``, driven by
+``scripts/ir_tiles.py``.
+
+* The power session reads the database with the SS Liberty and the
+  functional SDC and writes each leaf instance's power. With a VCD or SAIF of
+  the workload the timer takes its activity, otherwise one activity (0.1) on
+  every net.
+* The drop session reads the database without Liberty, so that each instance
+  draws exactly the power it is given and nothing that the timer would add.
+  It gives each instance its full-load power times 1.25 and runs
+  ``analyze_power_grid`` on VDD and VSS.
+
+Full-load power comes from one of three places, chosen per level:
+
+* the sign-off power result of a whole run (``report.json`` and
+  ``power/instances.tsv`` beside it), instance by instance;
+* a figure in mW for the level's own cells, spread over the instances in
+  the timer's proportions;
+* the timer's own total.
+
+At the top every tile instance draws the tile level's full-load power and
+every SRAM 6 mW, the requirement's figure for an enabled macro.
+
+The tile is fed at its M6 pins, as its parent feeds it. The top is fed at the
+bump points of the sign-off sources file (``power.sources`` on M9, written by
+``scripts/power_bumps.py``), each a 1.6 um square on the M9 strap under the
+bump.
+
+Resistances
+~~~~~~~~~~~
+
+The drop session has no Liberty, so the timer has no units and
+``set_layer_rc`` cannot be used there. The platform's RC values (kOhm per um
+of a minimum-width wire, kOhm per cut) are put onto the database's layers as
+ohms per square and per cut. The kit gives M8 and M9 no resistance, which stops
+the solver (PSM-0021), so they take the top settings' ``m8_resistance`` and
+``m9_resistance`` (0.0084 and 0.0089 kOhm per um of a 0.04 um wire).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Ohm per square
+     - Via
+     - Ohm per cut
+   * - M1
+     - 1.268
+     - V1
+     - 17.2
+   * - M2
+     - 0.832
+     - V2
+     - 17.2
+   * - M3
+     - 0.654
+     - V3
+     - 17.2
+   * - M4
+     - 0.487
+     - V4
+     - 11.8
+   * - M5
+     - 0.463
+     - V5
+     - 11.8
+   * - M6
+     - 0.380
+     - V6
+     - 8.2
+   * - M7
+     - 0.401
+     - V7
+     - 8.2
+   * - M8
+     - 0.336
+     - V8
+     - 6.3
+   * - M9
+     - 0.356
+     -
+     -
+
+Reading the drop
+~~~~~~~~~~~~~~~~
+
+The tile's part is its worst drop on each rail. The top's part at a tile
+instance is the voltage that the solver gives that instance's VDD or VSS pin.
+The solver joins all pin shapes of one instance and net in a single node, so
+there is one figure per instance and rail, taken where the top's M7 straps land
+on the tile's M6 pins. The script also prints the top's worst drop anywhere
+(the top's own cells and the SRAM pins), which must stay within 3% by itself,
+and the sum of the top's and the tile's worst drops, which bounds every tile.
+
+Before the clock tree the root clock gate of each level carries the switching
+of the whole clock net in one cell (1.5 mW in the tile, 1.9 mW at the top). On
+a placed database ``--tile-spread-above-uw 100`` and ``--top-spread-above-uw
+100`` share the power of such cells out over the rest of the level, because
+the tree will spread it. A routed database is run without them.
+
+Running
+-------
+
+``make ir-tiles`` runs the check on the layouts that each level's sign-off
+run exported (``build/signoff/LEVEL/layout/final.def``) with that run's power,
+so that the power table and the database name the same instances, and on the
+bump sources of ``make power-sources``. The variables
+``IR_TILE_DB``, ``IR_TOP_DB``, ``IR_TILE_POWER``, ``IR_TOP_POWER``,
+``IR_SOURCES`` and ``IR_OPTIONS`` choose other inputs, for example both
+placed databases with a tile figure in mW::
+
+    make ir-tiles IR_TILE_DB=build/rast_tile/layout/3_place.odb \
+      IR_TOP_DB=build/rhea_rast/layout/3_place.odb IR_TILE_POWER=23.8 \
+      IR_TOP_POWER=timer \
+      IR_OPTIONS="--tile-spread-above-uw 100 --top-spread-above-uw 100 --estimate"
+
+Results go to ``build/ir``: ``ir_tiles.txt`` (the table below),
+``ir_tiles.json`` (with the inputs' digests and the session times), and per
+level the power table, the voltage files and the logs. The script exits with
+1 when any sum or the top's worst is above the limit, and also when a
+database, a power table, a report or a drop map is missing, a line of them
+cannot be read, an instance of the power table is not in the database, the
+grid is not connected, or a session stops. ``--reuse`` judges the results
+already in the folder again without running the router, which
+``make ir-tiles-fail`` uses with a limit below the figure to show the check
+failing.
+
+Routed tile with its sign-off power, placed top
+-----------------------------------------------
+
+The top's part of these figures is an estimate, so the whole run is marked
+as one. The tile is the routed layout that the tile's sign-off run exported
+(``build/signoff/rast_tile/layout/final.def``, digest ``f6ec003be452``), with
+that run's power table (``power/instances.tsv``, ``1cd4fe1a82b5``): 9.49 mW
+for the workload at SS, of which the clock tree takes the largest part. The
+top is the placed ``build/rhea_rast/layout/3_place.odb`` (``5bd7127e5d03``),
+with the timer's 19.4 mW at an activity of 0.1 for its own cells and 18 mW
+for the three SRAMs. The bump sources (7 x 15 bumps, 53 on VDD and 52 on VSS)
+were written by ``scripts/power_bumps.py`` from the top's placed DEF. Copies
+of these inputs are kept in ``build/ir/inputs``, and the ``build/ir`` run
+came from::
+
+    make ir-tiles IR_TILE_DB=build/ir/inputs/rast_tile-signoff-final.def \
+      IR_TOP_DB=build/ir/inputs/rhea_rast-3_place.odb \
+      IR_TILE_POWER=build/ir/inputs/rast_tile-signoff-instances.tsv \
+      IR_TOP_POWER=timer IR_SOURCES=build/ir/inputs/power_sources.toml \
+      IR_OPTIONS="--top-spread-above-uw 100 --estimate"
+
+At 1.25 times full load the analysis draws 11.9 mW a tile and 142 mW at the
+top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and rail
+     - Worst drop
+     - Share
+   * - tile VDD
+     - 0.517% (3.26 mV)
+     - 0.8%
+   * - tile VSS
+     - 0.487% (3.07 mV)
+     - 0.8%
+   * - top VDD, at ``u_pb_ram1``
+     - 1.603% (10.10 mV)
+     - 1.6%
+   * - top VSS, at ``u_pb_ram1``
+     - 1.576% (9.93 mV)
+     - 1.6%
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tile
+     - VDD top
+     - VDD sum
+     - VSS top
+     - VSS sum
+   * - ``u_tile0``
+     - 0.482%
+     - 0.999%
+     - 0.478%
+     - 0.965%
+   * - ``u_tile1``
+     - 0.539%
+     - 1.056%
+     - 0.516%
+     - 1.003%
+   * - ``u_tile2``
+     - 0.456%
+     - 0.973%
+     - 0.464%
+     - 0.951%
+   * - ``u_tile3``
+     - 0.389%
+     - 0.906%
+     - 0.577%
+     - 1.064%
+   * - ``u_tile4``
+     - 0.507%
+     - 1.025%
+     - 0.482%
+     - 0.969%
+   * - ``u_tile5``
+     - 0.590%
+     - 1.108%
+     - 0.536%
+     - 1.023%
+   * - ``u_tile6``
+     - 0.474%
+     - 0.991%
+     - 0.473%
+     - 0.960%
+   * - ``u_tile7``
+     - 0.429%
+     - 0.946%
+     - 0.537%
+     - 1.025%
+
+Every placement is within the 3% limit. The worst is ``u_tile5`` on VDD at
+1.108%, and the bound of the top's worst plus the tile's worst is 2.12%. Each
+level's part at the tile pins is within its share. The top's worst is at the
+SRAM pins (1.603% on VDD), just over the top's share though outside any
+tile's path, and the SRAMs' own internal drop is not modelled. The tile's
+worst lies among the clock buffers near the root of its tree, which draw a
+large part of the workload's power.
+
+The router sessions took 3.2 s for the tile's drop and 3.1 s and 3.7 s for
+the top's power and drop.
+
+Tile power
+~~~~~~~~~~
+
+The same databases were also run with estimates of the tile's power in place
+of the sign-off figure (``build/ir/tile-timer`` and ``build/ir/tile-23.8``).
+The timer at an activity of 0.1 gives 32.9 mW for the routed tile, 17.7 mW of
+it in the clock tree, and 20.0 mW for the placed tile with ideal clocks. The
+plan's figure for a busy tile (3.6 uA/um2 over the tile's core, read as the
+current at 1.25 times full load) gives 23.8 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tile full load
+     - Tile worst
+     - Top at the tile pins
+     - Worst sum
+   * - 9.49 mW (sign-off, workload)
+     - 0.517%
+     - 0.389% to 0.590%
+     - 1.108% (``u_tile5`` VDD)
+   * - 23.8 mW (plan's current density)
+     - 0.635%
+     - 0.971% to 1.446%
+     - 2.081% (``u_tile3`` VSS)
+   * - 32.9 mW (timer, routed tile)
+     - 0.876%
+     - 1.333% to 1.997%
+     - 2.873% (``u_tile3`` VSS)
+
+With the timer's figure every placement still passes, by 0.8 mV at
+``u_tile3``. The tiles at the east end of each row (``u_tile3`` and
+``u_tile7``) are then worst on VSS and the middle tiles on VDD, which follows
+how each tile lands on the bumps of its rail. The placed tile
+(``3_place.odb``, digest ``c581b63328d3``) with the plan's figure gave 0.594%
+and 0.611% for the tile's part.
+
+Limits of the method
+--------------------
+
+* The top's figures rest on a placed database, without clock tree or signal
+  routing, and on estimated power for the top's own cells. They must be
+  repeated on the routed top with the top's sign-off power.
+* The solver joins each tile's pins into one node per rail, so the top's
+  drop is not resolved along the M6 pins across the 143 um tile. The bound of
+  the top's worst plus the tile's worst covers that, at 2.12% here.
+* The tile's drop is taken with ideal pins, and the top's drop at the pins is
+  added. The top's grid does not see how the current is spread inside the
+  tile.
+* The timer's estimate reads no parasitics, and its activity of 0.1 is a
+  guess. For the tile it came out 3.5 times the sign-off power of the
+  workload, so the top's own 19.4 mW is likely high too.
+* The sign-off command's ``ir`` check uses its own layer resistances (about
+  0.4 ohm per square on M8 and M9), so its figures per level will differ from
+  these.
+* The same drop session run in OpenROAD on an earlier placed DEF of the top
+  (its database ``48e9be77f51b``), with the plan's tile figure of 23.8 mW,
+  gave 2.1% to 4.8% at the tile pins (28.7 mV on VDD at ``u_tile5``),
+  against 1.0% to 1.4% in the router on the same DEF
+  (``build/ir/xcheck-openroad-def`` and ``build/ir/xcheck-laypnr-def``). The
+  OpenROAD figure grows with the distance from the middle of the tile's M6
+  pins to the nearest M7 strap of the net (0.1 um at ``u_tile0`` gave 2.1%,
+  3.8 um at ``u_tile5`` gave 4.6%), which points to the tile's
+  whole current crossing a few um of one M6 pin. The tile's current really
+  enters its pins along their whole length, so the router's figure is taken.
+  The sign-off command runs OpenROAD, so its ``ir`` figure for the top may
+  show the same effect. On the tile alone the two tools agree within 6%
+  (3.53 mV and 3.74 mV on VDD for the placed tile).
+* OpenROAD's timer gave NaN power for the top's cells from the placed DEF, and
+  the script stopped on it, so the top's power session runs in the router.
