@@ -13,3 +13,7 @@ CELL_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 
 # VERSIONS
 TOOL_VERSIONS = gatesyn --version; laypnr -version; poppy --version; eqcheck --version
+
+# GATE-LEVEL ACTIVITY
+# The power script fills in the SAIF file, its scope and the start of its window.
+SIMULATE_SAIF = poppy sim -nospecify -initreg random:1 --threads $(THREADS) --activity {saif} --activity-scope {scope} --activity-from {from_ps}
