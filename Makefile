@@ -28,7 +28,8 @@ TILE_VIEW := $(firstword $(wildcard $(TILE_LAYOUT)/rast_tile_slow.lib $(TILE_LAY
 
 .PHONY: all check synth synth-tile synth-top place-tile place-top cts-tile route-tile final-tile cts-top route-top final-top views-tile floorplan-tile floorplan-top eq-tile early early-tile \
         early-top power-sources bench bench-tile bench-top mutants mutants-tile mutants-top model design-files xcheck signoff versions \
-        flat-timing clock-insertion flat-timing-fault clock-insertion-fault ir-tiles ir-tiles-fault clean FORCE
+        flat-timing clock-insertion flat-timing-fault clock-insertion-fault ir-tiles ir-tiles-fault \
+        power-ratios power-ratios-fault netlist-shares netlist-shares-fault clean FORCE
 
 all: check
 
@@ -178,7 +179,7 @@ early-top: $(TOP_LAYOUT)/3_place.def power-sources
 	signoff run -j $(JOBS) signoff/rhea_rast.toml --early $<
 
 # The top's bumps, on the straps of its layout once there is one.
-power-sources:
+power-sources: $(TOP_LAYOUT)/3_place.def
 	@scripts/power_bumps.py --def $(TOP_LAYOUT)/3_place.def -o build/rhea_rast/power_sources.toml
 
 # TESTBENCH AND MODEL
@@ -195,10 +196,10 @@ bench-top: power-sources
 mutants: mutants-tile mutants-top
 
 mutants-tile:
-	signoff run -j $(JOBS) signoff/rast_tile.toml --only lock,design,bench,mutants
+	signoff run -j $(JOBS) signoff/rast_tile.toml --only lock,design,bench,coverage,mutants --out build/signoff/rast_tile-function
 
 mutants-top: power-sources
-	signoff run -j $(JOBS) signoff/rhea_rast.toml --only lock,design,bench,mutants
+	signoff run -j $(JOBS) signoff/rhea_rast.toml --only lock,design,bench,coverage,mutants --out build/signoff/rhea_rast-function
 
 model:
 	python3 -m model.selftest
@@ -311,19 +312,52 @@ ir-tiles-fault:
 	  tail -1 build/ir/fault.log; echo "ir-tiles: a limit below the figure fails, as it must"; \
 	fi
 
+# Idle and quarter-load power against full load, the SRAM enables on idle cycles, and the gated
+# flop and SLVT shares of each level and the whole block.
+POWER_TOP_NETLIST ?= build/signoff/rhea_rast/layout/final.v
+POWER_TILE_NETLIST ?= build/signoff/rast_tile/layout/final.v
+POWER_TOP_SPEF ?= build/signoff/rhea_rast/parasitics/SS.spef
+POWER_TILE_SPEF ?= build/signoff/rast_tile/parasitics/SS.spef
+POWER_ARGS = --top-netlist $(POWER_TOP_NETLIST) --tile-netlist $(POWER_TILE_NETLIST) --threads $(THREADS) \
+	$(if $(POWER_TOP_SPEF),--top-spef $(POWER_TOP_SPEF)) $(if $(POWER_TILE_SPEF),--tile-spef $(POWER_TILE_SPEF))
+POWER_TOOLS = SIMULATE="$(SIMULATE)" SIMULATE_SAIF="$(SIMULATE_SAIF)" CELL_MODELS="$(CELL_MODELS)" LAYOUT="$(LAYOUT)"
+
+power-ratios:
+	$(POWER_TOOLS) scripts/power_ratios.py $(POWER_ARGS) --out build/power
+
+power-ratios-fault:
+	@mkdir -p build/power/fault
+	@if $(POWER_TOOLS) scripts/power_ratios.py $(POWER_ARGS) --out build/power/fault --reuse build/power \
+	    --idle-max 0.05 --quarter-max 0.30 --stuck-enable u_pb_ram1 > build/power/fault.log 2>&1; then \
+	  echo "power-ratios: the faulty run passed, so the checks cannot fail"; exit 1; \
+	fi
+	@for check in "idle standard-cell power" "quarter-load standard-cell power" "u_pb_ram1 ce_in is not low"; do \
+	  grep -m1 "^FAIL.*$$check" build/power/fault.log || { echo "power-ratios: no failure for $$check"; exit 1; }; \
+	done
+
+netlist-shares:
+	scripts/netlist_stats.py $(POWER_TOP_NETLIST) --tile $(POWER_TILE_NETLIST) --min-gated 0.90 --max-slvt 0.28
+
+netlist-shares-fault:
+	@mkdir -p build/power/fault
+	@sed -E 's/_ASAP7_75t_[RL]\b/_ASAP7_75t_SL/g' $(POWER_TILE_NETLIST) > build/power/fault/rast_tile_slvt.v
+	@if scripts/netlist_stats.py $(POWER_TOP_NETLIST) --tile build/power/fault/rast_tile_slvt.v --max-slvt 0.28 \
+	    > build/power/fault/shares.log; then echo "netlist-shares: an all-SLVT tile passed"; exit 1; fi
+	@grep -m1 "^FAIL.*SLVT" build/power/fault/shares.log
+	@if scripts/netlist_stats.py $(POWER_TOP_NETLIST) --tile $(POWER_TILE_NETLIST) --min-gated 0.999 \
+	    > build/power/fault/shares.log; then echo "netlist-shares: 99.9% gated flops passed"; exit 1; fi
+	@grep -m1 "^FAIL.*behind gates" build/power/fault/shares.log
+
 # CONTINUOUS INTEGRATION
-# Each step runs even after another fails, so that one landing shows every problem.
-CHECKS := design-files model xcheck synth-tile place-tile floorplan-tile eq-tile synth-top place-top floorplan-top \
-          early-tile early-top mutants-tile mutants-top
+# The steps run side by side as their inputs allow (the function checks beside the layout chain),
+# and each runs even after another fails, so that one landing shows every problem.
+CHECKS := design-files model xcheck mutants-tile synth-tile place-tile floorplan-tile eq-tile early-tile \
+          synth-top place-top floorplan-top early-top mutants-top
 
 check:
-	@passed=0; failed=0; \
-	for step in $(CHECKS); do \
-	  echo "== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED $$step"; fi; \
-	done; \
-	echo "check: $$passed passed, $$failed failed"; \
-	[ $$failed -eq 0 ]
+	@mkdir -p build
+	@if $(MAKE) --no-print-directory -k -j 4 $(CHECKS); then echo "check: passed"; \
+	else echo "check: failed, see the lines marked Error above"; exit 1; fi
 
 # FULL SIGN-OFF
 # The project's own targets first (gated flops, SLVT share, floorplan and scan, four-state

@@ -28,7 +28,8 @@ if {$timing_driven} {
 # below puts them on the nearest free sites.
 if {[info exists clock_root_cells]} {
   set root_pin [$block findBTerm $clock_root_pin]
-  lassign [[lindex [$root_pin getBPins] 0] getLocation] found pin_x pin_y
+  set pin_box [[lindex [$root_pin getBPins] 0] getBBox]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
   set core_box [$block getCoreArea]
   foreach name $clock_root_cells {
     [$block findInst $name] setLocation [expr {[$core_box xMin] + round($clock_root_inset * $dbu)}] $pin_y

@@ -17,14 +17,9 @@ def instances(text):
         yield cell, name, dict(PIN.findall(pins))
 
 
-def main():
-    parser = argparse.ArgumentParser(description="Counts flops, clock gates, the share of flops behind a gate and the threshold mix of a netlist.")
-    parser.add_argument("netlist")
-    parser.add_argument("--min-gated", type=float, help="fail below this share of flops behind clock gates")
-    parser.add_argument("--max-slvt", type=float, help="fail above this share of SLVT cells")
-    args = parser.parse_args()
-
-    cells = list(instances(Path(args.netlist).read_text()))
+def measure(path):
+    text = Path(path).read_text()
+    cells = list(instances(text))
     logic = [one for one in cells if not re.match(r"(TAPCELL|FILLER|DECAP|FILL)", one[0])]
     driver = {}
     for cell, name, pins in logic:
@@ -50,17 +45,62 @@ def main():
             net, seen = source_pins.get("A"), seen + 1
 
     flavours = collections.Counter(re.search(r"_ASAP7_75t_(\w+)$", cell)[1] if "_ASAP7_" in cell else "macro" for cell, _, _ in logic)
-    share = gated / len(flops) if flops else 0.0
-    slvt = flavours["SL"] / len(logic) if logic else 0.0
-    mix = ", ".join(f"{name} {100 * count / len(logic):.1f}%" for name, count in sorted(flavours.items()))
-    print(f"cells {len(logic)}, flops {len(flops)}, clock gates {len(gates)}, flops behind gates {100 * share:.1f}%")
-    print(f"threshold mix: {mix}")
+    module = re.search(r"^\s*module\s+(\w+)", text, re.M)
+    return {"module": module[1] if module else path, "cells": len(logic), "flops": len(flops), "gates": len(gates),
+            "gated": gated, "flavours": flavours, "masters": collections.Counter(cell for cell, _, _ in logic)}
+
+
+def block(top, tile):
+    """The top with every instance of the tile replaced by the tile's own cells."""
+    copies = top["masters"][tile["module"]]
+    flavours = collections.Counter(top["flavours"])
+    flavours["macro"] -= copies
+    for name, count in tile["flavours"].items():
+        flavours[name] += copies * count
+    return {"module": f"block ({tile['module']} x {copies})", "copies": copies,
+            "cells": top["cells"] - copies + copies * tile["cells"],
+            **{key: top[key] + copies * tile[key] for key in ("flops", "gates", "gated")},
+            "flavours": +flavours}
+
+
+def report(level, min_gated, max_slvt):
+    share = level["gated"] / level["flops"] if level["flops"] else 0.0
+    slvt = level["flavours"]["SL"] / level["cells"] if level["cells"] else 0.0
+    mix = ", ".join(f"{name} {100 * count / level['cells']:.1f}%" for name, count in sorted(level["flavours"].items()))
+    print(f"{level['module']}: cells {level['cells']}, flops {level['flops']}, clock gates {level['gates']}, "
+          f"flops behind gates {100 * share:.1f}%")
+    print(f"{level['module']}: threshold mix: {mix}")
 
     failed = []
-    if args.min_gated is not None and share < args.min_gated:
-        failed.append(f"{100 * share:.1f}% of flops behind gates (at least {100 * args.min_gated:g}%)")
-    if args.max_slvt is not None and slvt > args.max_slvt:
-        failed.append(f"{100 * slvt:.1f}% SLVT cells (at most {100 * args.max_slvt:g}%)")
+    if (min_gated is not None or max_slvt is not None) and not (level["flops"] and level["cells"]):
+        failed.append(f"{level['module']}: no cells or no flops found")
+    if min_gated is not None and share < min_gated:
+        failed.append(f"{level['module']}: {100 * share:.1f}% of flops behind gates (at least {100 * min_gated:g}%)")
+    if max_slvt is not None and slvt > max_slvt:
+        failed.append(f"{level['module']}: {100 * slvt:.1f}% SLVT cells (at most {100 * max_slvt:g}%)")
+    return failed
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Counts flops, clock gates, the share of flops behind a gate and the threshold mix of a netlist, "
+                                     "and with --tile of the tile, the top and the whole block.")
+    parser.add_argument("netlist")
+    parser.add_argument("--tile", help="the tile's netlist, whose module the netlist instantiates")
+    parser.add_argument("--min-gated", type=float, help="fail below this share of flops behind clock gates")
+    parser.add_argument("--max-slvt", type=float, help="fail above this share of SLVT cells")
+    args = parser.parse_args()
+
+    levels = [measure(args.netlist)]
+    if args.tile:
+        tile = measure(args.tile)
+        whole = block(levels[0], tile)
+        levels = [tile, levels[0], whole]
+
+    failed = []
+    for level in levels:
+        failed += report(level, args.min_gated, args.max_slvt)
+    if args.tile and not whole["copies"]:
+        failed.append(f"{args.netlist} has no instance of {tile['module']}")
     for line in failed:
         print("FAIL", line)
     return 1 if failed else 0
