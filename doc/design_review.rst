@@ -151,3 +151,44 @@ Second review
      - when the ladder start is rejected, the walker steps inward across the
        previous row's span; a row clipped away by the scissor is scanned
      - ``test=cases`` (case ``walker_tip``)
+
+Register clock root in scan mode
+--------------------------------
+
+The layout's first shift-mode timing showed the register flops clocked about
+260 ps ahead of the core flops, because the register root took ``scan_clk``
+from its pin while the core flops saw it through the whole core tree. The
+register root now takes the undivided core clock from the leaf that feeds the
+divider gate. This change was reviewed in the same way, against the plan,
+the interface note and the clock RTL, in every mode and reset case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1. Function passes the divider gate and shift mode does not, so the
+       register flops still lead by the gate's delay (about 15 ps at FF) in
+       shift mode, against the plan's claim of equal skew
+     - low
+     - the residual is stated in the plan and repaired by the shift-mode
+       hold stage
+     - the shift-mode timing of each sign-off run
+   * - C2. The plan placed the generated clock on the gate's output, while the
+       RTL and constraints place it on the register root's output
+     - low
+     - the plan now traces the functional path through the register root and
+       names its output
+     - reading of the plan against the constraints
+   * - C3. Under both resets the interface note said ``reg_clk`` stays stopped
+       until both are released, while the divider restarts two ``clk`` edges
+       after either is released (seen in a zero-delay simulation of the clock
+       unit)
+     - medium
+     - the interface note now states the restart after either release, and
+       that ``scan_mode`` changes only while both resets are asserted
+     - no testbench run checks the restart after one release yet; listed as
+       open in the README

@@ -40,7 +40,8 @@ any register-clock flop, with 100 ps of skew over all flops. The shader
 clusters on the ``blkN_*`` streams are balanced to these figures. The clock
 trees are not built yet, so these are budgets, not results.
 
-``scan_clk`` (100 MHz) replaces ``clk`` at both roots when ``scan_mode`` is 1.
+``scan_clk`` (100 MHz) replaces ``clk`` at the core root when ``scan_mode`` is 1,
+and the register root then passes the core clock undivided.
 
 Resets
 ------

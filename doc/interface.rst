@@ -106,7 +106,7 @@ divided by two inside the block (see Clocks).
      - in
      - 1
      - static
-     - Selects ``scan_clk`` at both clock roots and bypasses the reset synchronizers; 0 in use
+     - Selects ``scan_clk`` as the core clock and the undivided core clock as ``reg_clk``, and bypasses the reset synchronizers; 0 in use
    * - ``scan_en``
      - in
      - 1
@@ -374,8 +374,8 @@ outputs are low for at least two and at most three ``reg_clk`` cycles. An
 access offered in the first ``reg_clk`` cycle after the reset ends is taken
 when the ready rises and behaves as any other.
 
-Both resets. Both behaviours apply, and ``reg_clk`` stops until both resets
-have been released and synchronized. The AXI4-Lite outputs are low throughout,
+Both resets. Both behaviours apply, and ``reg_clk`` stops while both resets
+are asserted and restarts two ``clk`` edges after either is released. The AXI4-Lite outputs are low throughout,
 so no handshake can complete on the first ``reg_clk`` edge after the release.
 
 Modes
@@ -395,9 +395,10 @@ Modes
    * - shift
      - 1
      - 1
-     - ``scan_clk`` at both roots, every clock gate open
+     - ``scan_clk`` at both roots (the register root through the core root), every clock gate open
 
-In shift mode, ``scan_in[k]`` enters chain k, which runs through the top's
+``scan_mode`` changes only while both resets are asserted. In shift mode,
+``scan_in[k]`` enters chain k, which runs through the top's
 segment k and then chain k of tiles 0, 1, 2, 3, 7, 6, 5 and 4, and leaves on
 ``scan_out[k]``. Each chain inverts an odd or even number of times, as the
 chain tables of the netlist give. Scan ports are tied off in the RTL and

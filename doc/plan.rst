@@ -459,12 +459,17 @@ first ``blkN_valid`` (testbench on the RTL at commit ``250485e``).
 Clocks and resets
 -----------------
 
-``clk`` is the core clock. ``reg_clk`` is ``clk`` through a clock gate
-(``rast_clock_gate``) whose enable is a toggle register, defined as a
-generated clock on the gate's output. The toggle is reset only while both
-resets are asserted, through its own synchronizer on ``clk``. ``scan_mode``
-selects ``scan_clk`` at both roots (``rast_clock_mux``) and ``scan_en`` opens
-every gate through its test enable.
+``clk`` is the core clock. In function ``reg_clk`` runs from the core root
+through a clock gate (``rast_clock_gate``), whose enable is a toggle
+register, and the register root's functional input. It is defined as a
+generated clock (edges 1, 2 and 5 of ``clk``) on the register root's output.
+The toggle is reset only while both resets are asserted, through its own
+synchronizer on ``clk``. ``scan_mode`` selects ``scan_clk`` at the core root
+(``rast_clock_mux``), and the register root then takes the undivided core
+clock from the leaf of the core tree that feeds the divider gate, so that both
+trees branch from one point in both modes. Only the gate's delay (about 15 ps
+at FF) then sets shift mode apart from function, and the shift-mode hold
+repair covers it. ``scan_en`` opens every gate through its test enable.
 
 Each reset is asserted asynchronously and released through a two-flop
 synchronizer (``rast_reset_sync``), which ``scan_mode`` bypasses. Every other

@@ -27,7 +27,7 @@ foreach {pattern master} $root_gate_sizes {
 # land in the band and double its wire. Repairs leave these nets alone.
 set direct 0
 foreach net [$block getNets] {
-  if {[llength [$net getBTerms]] == 0} {
+  if {[llength [$net getBTerms]] == 0 || [$net getSigType] in {POWER GROUND}} {
     continue
   }
   foreach iterm [$net getITerms] {
@@ -78,6 +78,25 @@ foreach inst [$block getInsts] {
   }
 }
 
+# FOLLOWING CLOCK PINS
+# A clock pin named in the settings leaves the net now and, once the tree stands, joins the net of
+# the pin that it follows, so that both are clocked from one point of the tree.
+set followers {}
+foreach {name pin leader_name leader_pin} $clock_pin_followers {
+  set iterm [[$block findInst $name] findITerm $pin]
+  lappend followers $iterm [[$block findInst $leader_name] findITerm $leader_pin]
+  $iterm disconnect
+}
+
+# CLOCK ROOTS
+# The roots stay where placement put them, beside the clock pins, or the tree builder would draw
+# them to the middle of their loads and leave scan_clk a long way to one of them.
+if {[info exists clock_root_cells]} {
+  foreach name $clock_root_cells {
+    [$block findInst $name] setPlacementStatus FIRM
+  }
+}
+
 # CLOCK TREE
 set cts_options {}
 hook cts
@@ -125,6 +144,11 @@ foreach {iterm net} $detached {
   }
   $iterm connect $best
   puts "macro clock: [[$iterm getInst] getName] on [$best getName]"
+}
+
+foreach {iterm leader} $followers {
+  $iterm connect [$leader getNet]
+  puts "clock pin: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [[$leader getNet] getName]"
 }
 
 # PORT BUDGETS

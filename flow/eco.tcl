@@ -12,7 +12,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set extraction_rules [file join $platform_dir rcx_patterns.rules]
 
 # ROUTED TIMING
-extract_parasitics -ext_model_file $extraction_rules
+extract_parasitics -ext_model_file $extraction_rules -for_timing
 report_worst_slack -max
 report_worst_slack -min
 report_tns
@@ -32,8 +32,8 @@ if {!$eco_done} {
   lassign [split $signal_layers -] bottom_layer top_layer
   detailed_route -output_drc [file join $results 6_eco_drc.rpt] \
     -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
-  extract_parasitics -ext_model_file $extraction_rules
 }
+extract_parasitics -ext_model_file $extraction_rules -for_timing
 
 # REPORTS
 report_worst_slack -max

@@ -15,6 +15,8 @@ check_placement
 
 # TIMING ON THE FINAL WIRES
 extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
+write_spef [file join $results 6_final.spef]
+read_spef [file join $results 6_final.spef]
 report_worst_slack -max
 report_worst_slack -min
 report_tns
@@ -24,5 +26,4 @@ report_design_area
 # OUTPUTS
 write_stage 6_final
 write_verilog -remove_cells [concat $fill_cells $tap_cell] [file join $results 6_final.v]
-write_spef [file join $results 6_final.spef]
 write_sdc [file join $results 6_final.sdc]

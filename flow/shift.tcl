@@ -13,7 +13,7 @@ set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set extraction_rules [file join $platform_dir rcx_patterns.rules]
 
-extract_parasitics -ext_model_file $extraction_rules
+extract_parasitics -ext_model_file $extraction_rules -for_timing
 report_worst_slack -min
 report_tns -min
 
@@ -28,8 +28,8 @@ if {!$eco_done} {
   lassign [split $signal_layers -] bottom_layer top_layer
   detailed_route -output_drc [file join $results 6_shift_drc.rpt] \
     -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
-  extract_parasitics -ext_model_file $extraction_rules
 }
+extract_parasitics -ext_model_file $extraction_rules -for_timing
 
 report_worst_slack -min
 report_tns -min

@@ -58,9 +58,13 @@ module rast_clocks (
   );
 
   // REGISTER CLOCK ROOT
+  // In scan mode the register root takes the undivided core clock (scan_clk by
+  // then) where the divider gate takes it, which leaves only the gate's delay
+  // between the two modes. Taking scan_clk from its pin put the register flops
+  // about 260 ps ahead of the core flops in shift mode.
   rast_clock_mux u_reg_root (
     .clk0    (divided_clk),
-    .clk1    (scan_clk),
+    .clk1    (core_clk),
     .select  (scan_mode),
     .clk_out (reg_clk)
   );
