@@ -29,7 +29,8 @@ TILE_VIEW := $(firstword $(wildcard $(TILE_LAYOUT)/rast_tile_slow.lib $(TILE_LAY
 .PHONY: all check synth synth-tile synth-top place-tile place-top cts-tile route-tile final-tile cts-top route-top final-top views-tile floorplan-tile floorplan-top eq-tile early early-tile \
         early-top power-sources bench bench-tile bench-top mutants mutants-tile mutants-top model design-files xcheck signoff versions \
         flat-timing clock-insertion flat-timing-fault clock-insertion-fault ir-tiles ir-tiles-fault \
-        power-ratios power-ratios-fault netlist-shares netlist-shares-fault clean FORCE
+        power-ratios power-ratios-fault netlist-shares netlist-shares-fault \
+        scan-shift scan-shift-tile scan-shift-top scan-shift-faults xcheck-netlist clean FORCE
 
 all: check
 
@@ -94,7 +95,7 @@ $(TOP_LAYOUT)/3_place.def: $(TOP_LAYOUT)/inputs.sha
 # One session a stage, each reading the last stage's database. The tree and the repairs load the
 # slow and the fast corner, so that hold is repaired where it binds.
 define layout_stages
-$(2)/$(3).sha: FORCE | $(2)/$(4).def
+$(2)/$(3).sha: FORCE | $(2)/$(4).def $(6)
 	@scripts/stamp.sh $$@ $(2)/$(4).def flow/$(5).tcl flow/setup.tcl flow/settings/$(1).tcl flow/settings/$(1).routing.tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc $(HOOKS) $(6)
 
 $(2)/$(3).def: $(2)/$(3).sha
@@ -105,14 +106,14 @@ endef
 
 $(eval $(call layout_stages,rast_tile,$(TILE_LAYOUT),4_cts,3_place,cts,,slow fast))
 $(eval $(call layout_stages,rast_tile,$(TILE_LAYOUT),5_route,4_cts,route,,slow fast))
-$(eval $(call layout_stages,rast_tile,$(TILE_LAYOUT),6_eco,5_route,eco,,slow fast))
-$(eval $(call layout_stages,rast_tile,$(TILE_LAYOUT),6_shift,6_eco,shift,,fast))
-$(eval $(call layout_stages,rast_tile,$(TILE_LAYOUT),6_final,6_shift,final,,slow))
+$(eval $(call layout_stages,rast_tile,$(TILE_LAYOUT),5_shift,5_route,shift,,fast))
+$(eval $(call layout_stages,rast_tile,$(TILE_LAYOUT),6_eco,5_shift,eco,,slow fast))
+$(eval $(call layout_stages,rast_tile,$(TILE_LAYOUT),6_final,6_eco,final,,slow))
 $(eval $(call layout_stages,rhea_rast,$(TOP_LAYOUT),4_cts,3_place,cts,$(TILE_VIEWS),slow fast))
 $(eval $(call layout_stages,rhea_rast,$(TOP_LAYOUT),5_route,4_cts,route,$(TILE_VIEWS),slow fast))
-$(eval $(call layout_stages,rhea_rast,$(TOP_LAYOUT),6_eco,5_route,eco,$(TILE_VIEWS),slow fast))
-$(eval $(call layout_stages,rhea_rast,$(TOP_LAYOUT),6_shift,6_eco,shift,$(TILE_VIEWS),fast))
-$(eval $(call layout_stages,rhea_rast,$(TOP_LAYOUT),6_final,6_shift,final,$(TILE_VIEWS),slow))
+$(eval $(call layout_stages,rhea_rast,$(TOP_LAYOUT),5_shift,5_route,shift,$(TILE_VIEWS),fast))
+$(eval $(call layout_stages,rhea_rast,$(TOP_LAYOUT),6_eco,5_shift,eco,$(TILE_VIEWS),slow fast))
+$(eval $(call layout_stages,rhea_rast,$(TOP_LAYOUT),6_final,6_eco,final,$(TILE_VIEWS),slow))
 
 cts-tile: $(TILE_LAYOUT)/4_cts.def
 route-tile: $(TILE_LAYOUT)/5_route.def
@@ -347,6 +348,48 @@ netlist-shares-fault:
 	@if scripts/netlist_stats.py $(POWER_TOP_NETLIST) --tile $(POWER_TILE_NETLIST) --min-gated 0.999 \
 	    > build/power/fault/shares.log; then echo "netlist-shares: 99.9% gated flops passed"; exit 1; fi
 	@grep -m1 "^FAIL.*behind gates" build/power/fault/shares.log
+
+# Scan shift through every chain of both levels, and the four-state reset check on the netlists
+# of both levels, with the kit's cell models.
+NETLIST_TILE ?= $(TILE_LAYOUT)/6_final.v
+NETLIST_TOP ?= $(TOP_LAYOUT)/6_final.v
+CHAINS_TILE ?= $(TILE_LAYOUT)/scan_chains.txt
+CHAINS_TOP ?= $(TOP_LAYOUT)/scan_chains.txt
+
+SCAN_SHIFT = SIMULATE="$(SIMULATE)" CELL_MODELS="$(CELL_MODELS)" scripts/scan_shift.py \
+	  --tile-netlist $(NETLIST_TILE) --tile-chains $(CHAINS_TILE)
+
+scan-shift: scan-shift-tile scan-shift-top scan-shift-faults
+
+scan-shift-tile:
+	$(SCAN_SHIFT) --out build/scan/rast_tile
+
+scan-shift-top:
+	$(SCAN_SHIFT) --top-netlist $(NETLIST_TOP) --top-chains $(CHAINS_TOP) --out build/scan/rhea_rast
+
+# A cut link, two swapped flops and a wrong expected length in the tile must each fail.
+scan-shift-faults:
+	@mkdir -p build/scan
+	@for fault in cut swap length; do \
+	  if $(SCAN_SHIFT) --out build/scan/fault_$$fault --fault $$fault > build/scan/fault_$$fault.log 2>&1; then \
+	    echo "scan shift: the $$fault fault passed, so the check cannot see it"; exit 1; \
+	  else \
+	    grep -m1 'scan shift: FAIL' build/scan/fault_$$fault.log; echo "scan shift: the $$fault fault fails, as it must"; \
+	  fi; \
+	done
+
+XNET_SOURCES = $(addprefix -v ,$(wildcard $(CELL_MODELS)/asap7sc7p5t_*.v) $(CELL_MODELS)/empty.v build/xnet/cells_vt.v) \
+	  rtl/models/fakeram7_64x256.v $(NETLIST_TILE) $(NETLIST_TOP) tb/reset_xcheck_tb.sv
+
+xcheck-netlist:
+	@mkdir -p build/xnet
+	@CELL_MODELS="$(CELL_MODELS)" scripts/gate_models.py build/xnet
+	$(SIMULATE) --top reset_xcheck_tb $(XNET_SOURCES) 2>&1 | tee build/xnet/xcheck.log | grep 'XCHECK PASS'
+	@if $(SIMULATE) --top reset_xcheck_tb $(XNET_SOURCES) +skip_reset > build/xnet/xcheck_fault.log 2>&1; then \
+	  echo "xcheck-netlist: the run without reset passed, so the check cannot see unknown outputs"; exit 1; \
+	else \
+	  grep -m1 'XCHECK FAIL' build/xnet/xcheck_fault.log; echo "xcheck-netlist: the run without reset fails, as it must"; \
+	fi
 
 # CONTINUOUS INTEGRATION
 # The steps run side by side as their inputs allow (the function checks beside the layout chain),

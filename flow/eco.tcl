@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 
-read_stage 5_route
+read_stage 5_shift
 set sdc [env_or SDC [file join $repo_dir constraints $design.func.sdc]]
 set ::clock_tree_built 1
 read_sdc $sdc

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 
-read_stage 6_shift
+read_stage 6_eco
 set block [ord::get_db_block]
 set sdc [env_or SDC [file join $repo_dir constraints $design.func.sdc]]
 set ::clock_tree_built 1

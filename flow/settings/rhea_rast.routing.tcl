@@ -3,8 +3,10 @@
 # flops to meet them. The SRAMs join the flops' tree after it is built.
 set root_gate_sizes {}
 set clock_wire_layer M5
-set cts_root_buffer BUFx12f_ASAP7_75t_L
-set cts_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+# The trunk runs from the west pin across the whole band, so the top's tree is SLVT, which
+# takes its share of the insertion limit from about 350 ps towards the plan's 260 ps.
+set cts_root_buffer BUFx12f_ASAP7_75t_SL
+set cts_buffers {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set cts_cluster_size 20
 set cts_cluster_diameter 30
 set detached_clock_masters {fakeram7_64x256}
