@@ -30,7 +30,7 @@ TILE_VIEW := $(firstword $(wildcard $(TILE_LAYOUT)/rast_tile_slow.lib $(TILE_LAY
         early-top power-sources bench bench-tile bench-top mutants mutants-tile mutants-top model design-files xcheck signoff versions \
         flat-timing clock-insertion flat-timing-fault clock-insertion-fault ir-tiles ir-tiles-fault \
         power-ratios power-ratios-fault netlist-shares netlist-shares-fault \
-        scan-shift scan-shift-tile scan-shift-top scan-shift-faults xcheck-netlist clean FORCE
+        scan-shift scan-shift-tile scan-shift-top scan-shift-faults xcheck-netlist handoff clean FORCE
 
 all: check
 
@@ -141,7 +141,7 @@ $(TOP_LAYOUT)/6_final.gds: $(TOP_LAYOUT)/6_final.def $(TILE_LAYOUT)/6_final.gds 
 # TILE VIEWS
 # Each timing view is written in a session with its corner alone, from the constraints without
 # the port drivers, so that no arc carries the clock driver or another corner's delays.
-views-tile: $(TILE_VIEWS)
+views-tile: $(TILE_VIEWS) $(TILE_LAYOUT)/6_final.gds
 
 $(TILE_LAYOUT)/rast_tile_%.lib: $(TILE_LAYOUT)/6_final.def flow/views.tcl
 	@echo "views: rast_tile $*"
@@ -403,13 +403,37 @@ check:
 	else echo "check: failed, see the lines marked Error above"; exit 1; fi
 
 # FULL SIGN-OFF
-# The project's own targets first (gated flops, SLVT share, floorplan and scan, four-state
-# reset), then a whole run of each level, the tile ahead of the top.
-signoff: synth place-tile floorplan-tile place-top floorplan-top eq-tile xcheck power-sources
-	scripts/netlist_stats.py $(TILE_LAYOUT)/3_place.v --min-gated 0.90 --max-slvt 0.28
-	scripts/netlist_stats.py $(TOP_SYNTH)/rhea_rast.v --min-gated 0.90 --max-slvt 0.28
-	signoff run -j $(JOBS) signoff/rast_tile.toml
-	signoff run -j $(JOBS) signoff/rhea_rast.toml
+# Both levels to GDS and their views, a whole sign-off run of each level (the tile ahead of the
+# top, whose levels check reads the tile's run), then the project's own checks on the layouts
+# that the runs exported. Every step runs, and the target fails if any of them failed.
+OWN_CHECKS := floorplan-tile floorplan-top eq-tile xcheck xcheck-netlist netlist-shares power-ratios ir-tiles \
+              flat-timing clock-insertion scan-shift
+
+signoff: views-tile final-top power-sources
+	@failed=0; \
+	signoff run -j $(JOBS) signoff/rast_tile.toml || failed=1; \
+	signoff run -j $(JOBS) signoff/rhea_rast.toml || failed=1; \
+	for step in $(OWN_CHECKS); do \
+	  echo "== $$step"; $(MAKE) --no-print-directory $$step || { failed=1; echo "FAILED $$step"; }; \
+	done; \
+	[ $$failed -eq 0 ]
+
+# HAND-OFF VIEWS
+# GDS, LEF, Liberty for each corner, netlist, SPEF and the constraints of each mode.
+HANDOFF := build/handoff
+
+handoff: views-tile final-top
+	@mkdir -p $(HANDOFF)/rast_tile $(HANDOFF)/rhea_rast
+	cp $(TILE_LAYOUT)/6_final.gds $(HANDOFF)/rast_tile/rast_tile.gds
+	cp $(TILE_LAYOUT)/rast_tile.lef $(TILE_VIEWS) $(HANDOFF)/rast_tile/
+	cp $(TILE_LAYOUT)/6_final.v $(HANDOFF)/rast_tile/rast_tile.v
+	cp $(TILE_LAYOUT)/6_final.spef $(HANDOFF)/rast_tile/rast_tile.spef
+	cp constraints/rast_tile.func.sdc constraints/rast_tile.shift.sdc $(HANDOFF)/rast_tile/
+	cp $(TOP_LAYOUT)/6_final.gds $(HANDOFF)/rhea_rast/rhea_rast.gds
+	cp $(TOP_LAYOUT)/6_final.v $(HANDOFF)/rhea_rast/rhea_rast.v
+	cp $(TOP_LAYOUT)/6_final.spef $(HANDOFF)/rhea_rast/rhea_rast.spef
+	cp constraints/rhea_rast.func.sdc constraints/rhea_rast.shift.sdc $(HANDOFF)/rhea_rast/
+	@ls -1 $(HANDOFF)/*
 
 versions:
 	@$(TOOL_VERSIONS)
