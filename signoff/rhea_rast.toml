@@ -53,8 +53,13 @@ reason = "scan flops are swapped in and stitched after the floorplan, so the RTL
 # STRUCTURE
 [[allow]]
 what = "constant_output"
-names = ["s_axil_bresp", "s_axil_rresp", "blk*_data[156]", "blk*_data[157]", "blk*_data[158]", "blk*_data[159]"]
-reason = "every register response is OKAY, and the top four bits of an output beat are zero by the interface"
+names = ["s_axil_bresp", "s_axil_rresp"]
+reason = "every register response is OKAY"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awprot", "s_axil_arprot"]
+reason = "the registers are 32-bit words, so the two low address bits are not decoded, and no register depends on the protection type"
 
 [[allow]]
 what = "latch"

@@ -1,0 +1,18 @@
+name,figure,value
+rast_tile,bench_blocks_per_kcycle,1502
+rast_tile,bench_lanes,32
+rast_tile,bench_latency_cycles,38
+rast_tile,bench_workload_from_ns,309
+rast_tile,bench_workload_to_ns,3138
+rast_tile,cell_area_um2,8801.55
+rast_tile,core_area_um2,13118.5
+rast_tile,die_area_um2,13628.6
+rast_tile,excepted_endpoints,0
+rast_tile,exceptions,2
+rast_tile,hold_slack_ns,0.012105
+rast_tile,period_ns,0.943
+rast_tile,power_mw,9.50848
+rast_tile,setup_slack_ns,0.015262
+rast_tile,synth_cells,38974
+rast_tile,timed_endpoints,46196
+rast_tile,wire_length_um,272274
