@@ -23,8 +23,9 @@ TILE_EQUIV := build/rast_tile/equiv
 
 TILE_VIEWS := $(TILE_LAYOUT)/rast_tile_slow.lib $(TILE_LAYOUT)/rast_tile_typical.lib $(TILE_LAYOUT)/rast_tile_fast.lib
 
-# Synthesis of the top reads the tile's slow view once the tile has one, else its placed view.
-TILE_VIEW := $(firstword $(wildcard $(TILE_LAYOUT)/rast_tile_slow.lib $(TILE_LAYOUT)/rast_tile.lib))
+# Synthesis of the top reads the tile's slow view once the tile has one, else its placed view,
+# chosen when the recipe runs, after the tile's placement.
+TILE_VIEW = $$([ -f $(TILE_LAYOUT)/rast_tile_slow.lib ] && echo $(TILE_LAYOUT)/rast_tile_slow.lib || echo $(TILE_LAYOUT)/rast_tile.lib)
 
 .PHONY: all check synth synth-tile synth-top place-tile place-top cts-tile route-tile final-tile cts-top route-top final-top views-tile floorplan-tile floorplan-top eq-tile early early-tile \
         early-top power-sources bench bench-tile bench-top mutants mutants-tile mutants-top model design-files xcheck signoff versions \
@@ -53,7 +54,7 @@ $(TILE_SYNTH)/rast_tile.v: $(TILE_SYNTH)/inputs.sha
 	@grep -E '^(cells|registers|area|worst slack)' $(@D)/results.rpt
 	@scripts/netlist_stats.py $@
 
-$(TOP_SYNTH)/inputs.sha: FORCE
+$(TOP_SYNTH)/inputs.sha: FORCE | $(TILE_LAYOUT)/3_place.def
 	@scripts/stamp.sh $@ $(TOP_RTL) $(TILE_VIEW) constraints/rhea_rast.func.sdc tools/synth.tcl
 
 $(TOP_SYNTH)/rhea_rast.v: $(TOP_SYNTH)/inputs.sha

@@ -79,6 +79,14 @@ from = ["rst_n", "reg_rst_n"]
 modes = ["shift"]
 reason = "scan_mode bypasses the synchronizers so that the tester drives both resets directly"
 
+# The tile ties the four top bits of its output beat low, so its timing view gives those pins no
+# arc and the search takes them for an unclocked source.
+[[crossing]]
+scheme = "static"
+from = ["u_tile*.out_data[156]", "u_tile*.out_data[157]", "u_tile*.out_data[158]", "u_tile*.out_data[159]"]
+modes = ["func"]
+reason = "the top four bits of an output beat are tied to zero inside the tile by the interface"
+
 # POWER
 [power]
 workload = "test=workload"
