@@ -532,6 +532,13 @@ divider gate near ``u_regs``, then a local tree delayed to arrive with the
 core flops, so that skew over both clocks stays within 100 ps and the
 crossings need no hold padding. The tile has two gating levels and no more.
 
+As built (flat clock check of sign-off run S3, SS with 5% derates): the
+tile's tree takes 268 ps from its pin to its flops, the top's SLVT trunk
+reaches the tile pins at 276 to 295 ps, and the latest flop is clocked at
+578.5 ps against the 595 ps limit. The register flops arrive at 529 to 533 ps,
+and the skew over all 94,492 flops is 71 ps. The trunk is up to 35 ps over its
+260 ps share, which the tile's shorter tree absorbs.
+
 Scan
 ----
 
@@ -553,3 +560,12 @@ prints every tile's busy fraction and its output valid fraction. Idle and
 quarter-load standard-cell power must stay within 15% and 45% of full load,
 at SS. RVT is the default threshold, LVT is allowed where timing needs it, and
 SLVT is kept under 28% of cells.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``185bee6``, the last change that a layout run
+called for (the register clock root's scan input, from the shift-mode hold
+report of run U6, reviewed as C1 to C3). Coverage at both levels is 100% of
+lines and branches at that commit. A later change to ``rtl/`` needs a reason
+from a report, a review or a failing test, named in its commit.

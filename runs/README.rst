@@ -249,6 +249,140 @@ placement stage. Cells are synthesized cells; area is the die.
      - not run
      - 47,431, 590.112 x 278.100
      - ``second_placement``
+   * - R1
+     - tile, first tree, hold margin 8 ps
+     - routing; fill stopped (no LVT fillers)
+     - +72.6 (router)
+     - 0
+     - repaired, 2,264 buffers
+     - 0
+     - 0
+     - 38,974
+     - ``first_routing``
+   * - R2
+     - tile, hold to zero, LVT fillers
+     - GDS; sign-off run 1
+     - +39.9 (views)
+     - 0
+     - +7.0 (views)
+     - 0
+     - 0
+     - 38,974
+     - ``first_routing``
+   * - R3
+     - tile, port buffers, out_valid load, out_ready hold
+     - GDS; sign-off S1
+     - +18.4
+     - 0
+     - +11.6
+     - 0
+     - 0
+     - 38,974
+     - ``first_routing``
+   * - R5
+     - tile, shift-mode hold stage ahead of the ECO
+     - GDS; sign-off S3, PASS
+     - +15.3
+     - 0
+     - +12.1
+     - 0
+     - 0
+     - 38,974, 142.992 x 95.310
+     - ``first_signoff``
+   * - U1
+     - top, first tree
+     - clock tree
+     - -642.7 (router)
+     - not read
+     - not read
+     - not run
+     - not run
+     - 47,749
+     - ``first_routing``
+   * - U2
+     - top, tile-to-port nets kept from repairs
+     - clock tree
+     - -304.5 (router)
+     - -8,323
+     - not read
+     - not run
+     - not run
+     - 47,749
+     - ``first_routing``
+   * - U3
+     - top, R3 views
+     - ECO; GDS failed
+     - -55.5 (router)
+     - -9,750
+     - +2.2
+     - 1 (free tracks)
+     - 0
+     - 47,285
+     - ``first_routing``
+   * - U4
+     - top, SLVT for repairs
+     - GDS from the ECO database
+     - -7.7 (router, ECO)
+     - -7.7
+     - +4.9
+     - not read
+     - 0
+     - 47,285
+     - ``first_routing``
+   * - U6
+     - top, clock roots fixed beside the pins
+     - shift stage
+     - -31.6 (router, ECO)
+     - -147.7
+     - shift -262.9
+     - not read
+     - 0
+     - 47,285
+     - ``first_routing``
+   * - U7
+     - top, register root from the core tree
+     - GDS
+     - -32.4 (router, ECO)
+     - -270.1
+     - shift +6.1
+     - not read
+     - 0
+     - 47,285
+     - ``first_routing``
+   * - U9
+     - top, SLVT clock tree
+     - GDS
+     - -111.6 (router)
+     - -717.2
+     - +36.8
+     - not read
+     - 0
+     - 47,285
+     - ``first_routing``
+   * - U10
+     - top, shift hold ahead of the ECO
+     - GDS
+     - -26.6 (router)
+     - -262.8
+     - +39.4
+     - not read
+     - 0
+     - 47,285
+     - ``first_routing``
+   * - U11
+     - top, lockup hops timed in shift only
+     - GDS; sign-off S3
+     - met (sign-off)
+     - 0
+     - met (sign-off)
+     - 0 (free tracks)
+     - see record
+     - 47,285, 590.112 x 278.100
+     - ``first_signoff``
+
+From R1 on, slack is the sign-off command's (setup at SS, hold at FF, every mode and corner)
+unless marked as the router's own reading, and DRC is the sign-off deck's count. Runs R1 to
+R5 and U1 to U11 used 8 threads.
 
 The CI runs of the landing, with short excerpts of the sign-off command's
 reports, are in ``landing_checks``.

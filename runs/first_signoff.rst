@@ -1,0 +1,107 @@
+First whole sign-off runs
+=========================
+
+Run S3 judged saved copies of the tile of layout run R5 and the top of layout
+run U11 (``build/snap/s3``, made from commit ``67754c4``), with the sign-off
+configurations of commit ``3035ed7``, at 8 jobs, the tile first. The project's
+own checks then ran on the layouts and parasitics that these runs exported.
+
+Tile
+----
+
+Every check passed, and the run wrote its figures to ``runs/signoff.csv``::
+
+    SIGNOFF PASS rast_tile: 26 passed; not applicable: frozen, macros, antenna,
+    rebuilt, levels, goals, faults, record
+    figures: ... power_mw=9.5085 period_ns=0.943 setup_slack_ns=0.015262
+    hold_slack_ns=0.012105 timed_endpoints=46196 exceptions=2 excepted_endpoints=0
+
+The deck ran on 36 of the die's 150 windows, and 16,817 markers lay in 12
+rules that stock blocks break too, which the command does not judge. The
+earlier run S1 of layout R3 had passed every check too, but failed on the
+pending row for its run record, which was then removed.
+
+Top
+---
+
+The top's run was still open on the checks below when this record was
+written. Each stands in ``signoff/pending`` with its figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Report line
+     - Cause and the fix planned
+   * - electrical
+     - ``slew/func/SS: 12 pins over; worst u_tile3/scan_en 1.844 ns (at most
+       0.3197)``
+     - the clock tree stage keeps every net from a tile pin to a port free of
+       repairs, and ``scan_en`` is one, with many loads. Keep only the nets
+       with one port and one tile pin.
+   * - electrical
+     - ``port_buffers: 1293 ports meet logic with no buffer or pad between:
+       blk0_data[0], ...``
+     - no rows lie between the tiles and the die edge, so the stream ports
+       meet the tile pins. Rows in the 2.7 um strip would take a buffer for
+       each port, beside its pin.
+   * - ir
+     - ``drop/VDD: 2.0124 % (at most 1.6), 12.7 mV at u_pb_ram0.u_macro``,
+       ``drop/VSS: 2.1648 %``
+     - the worst drop is at the primitive buffer SRAMs' pins in the middle of
+       the band, away from the tiles. The grid over the SRAM columns needs
+       more straps.
+   * - rtl, equiv
+     - ``64 of 3467 macro inputs differ from the RTL: u_tile7/scan_in[0],
+       ...``; ``231 of 9684 registers' next states are undecided``
+     - the tiles' ``scan_in`` pins are tied in the RTL and driven by the
+       lockup latches in the layout, which the inserted-scan entry does not
+       name. The undecided registers lie in cones that the router rebuilt
+       (setup's gradients and reciprocal seed, the walker's load stage).
+   * - crossings
+     - ``reset/rst_n: reg_rst_n to u_regs.control_q[0]: stage 1 of 2 ... feeds
+       u_config.config0[0] ...``; 32 unlisted crossings from the tiles'
+       ``out_data[159:156]``
+     - the router rebuilt the register synchronizer's scan bypass into the
+       logic behind it, so the search traces the raw reset into the register
+       block. The tied output bits are listed as static crossings since.
+   * - structure
+     - ``10 unread inputs``: the low two address bits and the protection bits
+       of the register interface; four listed constant outputs that the tile
+       now drives
+     - listed with their reasons since
+   * - antenna
+     - none (the kit has no antenna rules)
+     - the stale pending row goes
+
+Slack passed at every mode and corner, with the tiles timed by their views,
+and so did the testbench, coverage, mutants, gate simulation, placement, grid,
+parasitics, corners, power and LVS.
+
+The project's own checks
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result on S3
+   * - flat timing (both netlists, sign-off SPEF of each level, each tile
+       read with ``-path``)
+     - func SS setup +29.98 ps, func FF hold +0.82 ps, shift SS setup
+       +2,411 ps, shift FF hold +0.79 ps, no negative slack
+   * - clock insertion and skew, flat at SS
+     - core 578.52 ps (595), register 533.06 ps (714), skew 71.03 ps over
+       94,492 flops (100); the tiles' pins at 275.7 to 295.0 ps
+   * - power at SS (idle, quarter, full load)
+     - 13.631, 61.862 and 106.597 mW of standard cells: idle 12.79% (15%),
+       quarter 58.03% (45%, missed); SRAM enables low on every idle cycle;
+       busy fractions 1.000 for tiles 0 and 1 at quarter load, 0.998 to
+       1.000 for every tile at full load
+   * - netlist shares
+     - block 472,459 cells, 99.5% of flops behind gates, SLVT 2.5%
+   * - four-state reset on the netlists
+     - no control output unknown in 600 cycles; the run without reset fails
+   * - scan shift
+     - tile: 8 chains of 1,325 or 1,326 flops, exact length and inversion;
+       the cut, swap and length faults each fail

@@ -9,40 +9,49 @@ edges with the top-left rule (or conservatively), forms the block's depth
 range, and streams one 160-bit sample plane per beat to the shader cluster it
 faces. The target is ASAP7 at 1.06 GHz (943 ps) at SS, 0.63 V, 100 C.
 
-![Placed tile](doc/images/rast_tile_placed.png)
+![Routed tile](doc/images/rast_tile_routed.png)
 
-The picture is the placed tile (`rast_tile`, 142.992 x 95.310 um, 60% placed
-utilization, M5 and M6 straps drawn), from placement run P2 of `runs/`. The
-placed top of the same run is `doc/images/rhea_rast_placed.png`.
+The picture is the routed tile (`rast_tile`, 142.992 x 95.310 um, 67.4% cell
+utilization), from layout run R5 of `runs/`. The routed top of run U11 is
+`doc/images/rhea_rast_routed.png`.
 
-**Status: not signed off.** Both levels are synthesized at full size and
-placed on their floorplans. Clock trees, routing, GDS and the whole sign-off
-run are not done yet. The open items are listed below and, one row per check,
-in `signoff/pending`.
+**Status: not signed off.** Both levels are routed to GDS. The tile passes its
+whole sign-off run (`SIGNOFF PASS rast_tile`, run S3). The top's whole run S3
+fails on checks that are listed below and in `signoff/pending`. The RTL is
+frozen at commit `185bee6` (`doc/plan.rst`, RTL freeze).
 
 ## Targets
 
-Figures are from commit `250485e` unless a row says otherwise. "Bench"
-figures are from the testbench on the RTL, "placed" figures from the placement
-runs of `runs/README.rst` (SS, 5% OCV, 28 ps uncertainty, ideal clocks).
+Layout figures are from sign-off run S3 of each level: the tile of layout run
+R5 and the top of layout run U11, both built from commit `67754c4` (the
+snapshot's commit), judged by the `signoff` command at commit `3035ed7`. The
+project's own checks ran on the layouts that those sign-off runs exported.
+`runs/first_routing.rst` and `runs/first_signoff.rst` give each figure's source.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Tile placed worst setup slack | -47 ps or better at placement | +7.22 ps | placed run P2 | met |
-| Top placed worst setup slack | -47 ps or better at placement | -27.73 ps | placed run P2 | met |
+| Tile setup and hold, every mode and corner | not negative | setup +15.3 ps (func SS), hold +12.1 ps (func FF) | sign-off S3, tile | met |
+| Top setup and hold, every mode and corner (tile by its views) | not negative | met at every corner | sign-off S3, top | met |
+| Flat setup and hold across both levels | not negative | func SS setup +30.0 ps, func FF hold +0.8 ps, shift FF hold +0.8 ps | `make flat-timing` on S3 | met |
+| Core clock insertion, flat | at most 595 ps | 578.5 ps | `make clock-insertion` on S3 | met |
+| Register clock insertion, flat | at most 714 ps | 533.1 ps | `make clock-insertion` on S3 | met |
+| Skew over all 94,492 flops, flat | at most 100 ps | 71.0 ps | `make clock-insertion` on S3 | met |
 | Throughput at 64-lane scale | at least 2000 blocks per kcycle | 3004 (1502 at 32 lanes) | bench, throughput run | met |
 | Latency, accept to first beat | at most 40 cycles | 38 cycles | bench, latency run | met |
-| Tile synthesized cells | at most 54,000 (estimate 27,000) | 39,173 | synthesis, run P2 | met, estimate exceeded |
-| Top synthesized cells | at most 35,000 x 1.5 (estimate 17,500) | 47,431 | synthesis, run P2 | within the size bar of 52,500, estimate exceeded |
-| Flops behind clock gates | at least 90% | tile 100%, top 94.9% | synthesis, run P2 | met at synthesis |
-| SLVT share of cells | at most 28% | 0% (RVT and LVT only) | synthesis libraries | met |
-| Clock insertion, skew | 595 ps, 714 ps, 100 ps | not measured | needs clock trees | open |
-| Idle and quarter-load power | 15% and 45% of full load | not measured | needs extracted netlists | open |
-| Static IR drop, 3% per rail | 0.8% tile, 1.6% top | tile 0.52% at placement (estimate) | grid analysis of the placed tile | open |
-| Setup and hold, all modes and corners | sign-off | not run | needs routing | open |
-| DRC, LVS | sign-off | not run | needs GDS | open |
-| Mutants | sign-off bars | tile 28 of 30 and 18 of 20 in control; top 27 of 30 and 18 of 20 | sign-off mutant runs, after the testbench's additions in `6d0b38c` | met |
-| Coverage | 90% lines and branches | not run | from RTL freeze | open |
+| Idle standard-cell power | at most 15% of full load | 12.79% (13.63 of 106.60 mW) | `make power-ratios` on S3 | met |
+| Quarter-load standard-cell power | at most 45% of full load | 58.03% (61.86 of 106.60 mW) | `make power-ratios` on S3 | **missed** |
+| SRAM enables on idle cycles | low on every cycle | low on every cycle | `make power-ratios` on S3 | met |
+| SLVT share of cells | at most 28% | 2.5% (tile 0%, top 13.9%) | `make netlist-shares` on S3 | met |
+| Flops behind clock gates | at least 90% | 99.5% (tile 100%, top 94.9%) | `make netlist-shares` on S3 | met |
+| Static IR drop per rail, each tile placement | at most 3% | see `doc/ir.rst` | `make ir-tiles` on S3 | see below |
+| Tile IR drop, own share | at most 0.8% | 0.37% (2.30 mV) | sign-off S3, tile | met |
+| DRC, LVS | sign-off | tile clean; top see below | sign-off S3 | tile met |
+| Coverage | 90% lines and branches | 100% and 100% at both levels | sign-off S3 | met |
+| Mutants | 85% of 30, 70% of 20 in control | tile 93% and 90%, top 90% and 90% | sign-off S3 | met |
+| Scan shift, every chain | exact length and inversion | tile 8 chains of 1,325 or 1,326 flops | `make scan-shift` on S3 | tile met, top see below |
+| Four-state reset on the netlists | no control output unknown | none unknown; the unreset run fails | `make xcheck-netlist` on S3 | met |
+| Tile synthesized cells | at most 54,000 (estimate 27,000) | 38,974 | synthesis | met, estimate exceeded |
+| Top synthesized cells | at most 35,000 x 1.5 | 47,285 | synthesis | within the size bar, estimate exceeded |
 
 ## Using the repository
 
@@ -53,9 +62,17 @@ The test command is
 which runs the model checks, the four-state reset check, synthesis and
 placement of both levels with the floorplan and scan checks, equivalence of
 the placed tile against the RTL, the early sign-off runs of both levels on
-their placed layouts, and the testbench and mutant runs at both levels. CI runs it from
-`.ci/run` on a clean clone. `make signoff` takes both levels through the
-layout scripts and runs the whole sign-off.
+their placed layouts, and the testbench, coverage and mutant runs at both
+levels, side by side as their inputs allow. CI runs it from `.ci/run` on a
+clean clone.
+
+`make signoff` takes both levels through the layout scripts to GDS, builds the
+tile's views, runs the whole sign-off of the tile and then of the top, and then
+the project's own checks: `flat-timing`, `clock-insertion`, `power-ratios`,
+`netlist-shares`, `ir-tiles`, `scan-shift`, `xcheck-netlist` and the floorplan
+checks. Each own check has a `-fault` target (or a fault run inside it) that
+must fail on a bad input. `make handoff` collects the GDS, LEF, Liberty per
+corner, netlists, SPEF and constraints of both levels in `build/handoff`.
 
 The project needs:
 
@@ -64,8 +81,8 @@ The project needs:
   beside them;
 - the synthesis, layout, simulation and equivalence tools named in
   `tools/README.rst`, with their versions and the step each one runs;
-- the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, Verilator,
-  OpenROAD and Python 3 with NumPy.
+- the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD,
+  KLayout with its Python module, Verilator and Python 3 with NumPy.
 
 `build/` holds every result and is not committed; make rebuilds it from the
 committed files, redoing a stage only when its inputs' content changes.
@@ -74,53 +91,55 @@ committed files, redoing a stage only when its inputs' content changes.
 
 | Folder | Contents |
 |---|---|
-| `doc/` | the plan (specification, floorplan, clocking), the interface note, the design review table, the integration notes |
+| `doc/` | the plan (specification, floorplan, clocking, RTL freeze), the interface note, the design review table, integration notes, power, IR and flat timing notes |
 | `rtl/` | the RTL, one module per file; `rtl/models/` holds the SRAM macro's simulation model |
-| `tb/` | the top-level testbench (twelve runs) and the four-state reset bench |
+| `tb/` | the top-level testbench (twelve runs), the four-state reset bench and the scan shift bench |
 | `model/` | the bit-exact reference model, its self-test and the directed case generator |
 | `tests/cases/` | directed cases written by the model |
 | `constraints/` | SDC by level and mode |
-| `flow/` | floorplan, power grid, scan and placement scripts with per-level settings |
+| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, ECO and view scripts with per-level settings |
 | `scripts/` | the project's own checks and helpers |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
-| `runs/` | the run table and a record of each run that decided something |
+| `runs/` | the run table, a record of each run that decided something, and the recorded sign-off figures |
 | `tools/` | everything that names the team's tools |
 
 ## Open items
 
-Closed so far: the specification and review table (`doc/`), the bit-exact
-reference model and its directed cases, the whole RTL at full size, the
-testbench with its twelve runs, constraints for both modes at both levels,
-synthesis of both levels, and placement of both levels on their designed
-floorplans within 5% of the period (run P2).
+Closed: the specification and review tables, the reference model, the RTL at
+full size (frozen), the testbench with full line and branch coverage, both
+levels routed to GDS with the tile's views for each corner, the tile's whole
+sign-off (PASS), and every project check run once on the routed layouts.
 
-Open:
+Open, each with its row in `signoff/pending`:
 
-- Clock trees, routing, ECO, GDS, the hand-off views and a whole sign-off run
-  of either level have not been done. Every check that needs them stands in
-  `signoff/pending`.
-- Some surviving mutants change no port behaviour (a clock gate's test pin,
-  a reload of data that does not change, a reset value that a reset upstream
-  already covers). The testbench note lists them with the reason; two of them
-  rest on analysis rather than proof.
-- Coverage is not measured yet; it joins at RTL freeze.
-- Clock insertion and skew, idle and quarter-load power, SRAM enables on idle
-  cycles, IR drop at each tile placement and the scan shift simulation need
-  the routed layouts, and have not been run.
-- Both levels are far above the requirements' cell estimate: 390,676 placed
-  cells against about 234,000 (tile 41,667 against 27,000, top 57,340 against
-  17,500). Both stay within their size bars.
-- Placed slack moves by 30 to 40 ps between runs, because placement repairs
-  only slew and load. The top's worst path is the area magnitude into setup's
-  reciprocal (-27.7 ps).
-- Setup, the walker's load stage and the tile's origin stage each carry
-  their own Booth multiplier code (setup's shared booth modules, the walker's
-  own digit function, and the tile's product trees). One set of modules would
-  serve all three. Each was timed where it stands, so merging them waits for
-  a change that reruns the placement of both levels.
-- The lane count stands twice: as the tile's ``LANES`` default and in the ID
-  register's constant in ``rast_regs``. The throughput run's block-rate check
-  reads the lane count from ID, so an ID above the tile's count fails it, but
-  an ID below it is not caught.
-- Latency is 38 of the 40 cycles allowed, so a further pipeline stage anywhere
-  on the path needs a cycle found elsewhere.
+- Quarter load draws 58.0% of full-load standard-cell power against 45%. At
+  quarter load the top accepts a triangle every 4 cycles, while at full load
+  the busy tiles hold the input back, so the top's cells draw 28.7 mW at
+  quarter load against 22.6 mW at full load, and the two busy tiles draw more
+  than at full load because each two-block triangle brings a new descriptor.
+- The top's electrical check fails on two counts. The tiles' `scan_en` pins
+  have 1.8 ns slews, because the flow kept every net from a tile pin to a port
+  free of repairs and `scan_en` is such a net with many loads. And 1,293
+  stream ports meet a tile pin with no buffer, because no rows lie between the
+  tiles and the die edge.
+- The top's equivalence against the RTL leaves 231 registers undecided after
+  the router rebuilt logic cones, and the tiles' `scan_in` pins differ from
+  the RTL, which ties them, since the inserted-scan entry names only ports.
+- The crossing search traces `reg_rst_n` into 128 register inputs of the
+  register block, because the router rebuilt the reset synchronizer's scan
+  bypass into the logic behind it.
+- The top's structure check reported the register block's never-read address
+  and protection bits; they are listed with their reason after run S3.
+- The scan shift simulation of the whole top and the IR sum per tile
+  placement on the S3 layouts are recorded in `runs/first_signoff.rst`.
+- No testbench run checks that `reg_clk` restarts two `clk` edges after either
+  reset is released while the other stays asserted (review case C3).
+- Both levels are far above the requirements' cell estimate: 472,459 cells in
+  the routed block against about 234,000 (tile 48,504 against 27,000, top
+  84,435 against 17,500). Both stay within their synthesized size bars.
+- Setup, the walker's load stage and the tile's origin stage each carry their
+  own Booth multiplier code. One set of modules would serve all three.
+- The lane count stands twice: as the tile's `LANES` default and in the ID
+  register's constant. The throughput run catches an ID above the tile's
+  count, not one below it.
+- Latency is 38 of the 40 cycles allowed.
