@@ -304,7 +304,7 @@ Limits of the method
   (its database ``48e9be77f51b``), with the plan's tile figure of 23.8 mW,
   gave 2.1% to 4.8% at the tile pins (28.7 mV on VDD at ``u_tile5``),
   against 1.0% to 1.4% in the router on the same DEF
-  (``build/ir/xcheck-openroad-def`` and ``build/ir/xcheck-laypnr-def``). The
+  (two scratch runs under ``build/ir``, not kept). The
   OpenROAD figure grows with the distance from the middle of the tile's M6
   pins to the nearest M7 strap of the net (0.1 um at ``u_tile0`` gave 2.1%,
   3.8 um at ``u_tile5`` gave 4.6%), which points to the tile's

@@ -70,3 +70,21 @@ Testbench and mutants of the top (C3, then C4 without the pending row)::
 
 Not run in any of them: the whole sign-off of either level, which needs the
 routed layouts.
+
+First full pass
+---------------
+
+A clean clone of commit ``3035ed7`` ran ``.ci/run`` with an empty HOME while
+the top's whole sign-off run and the top's scan shift simulation loaded the
+machine (load average 24 to 27 on 15 cores). It passed in under 31 minutes,
+with the steps running side by side, and the equivalence check of the placed
+tile against the RTL passed with ``scan_en`` held at 0. The sign-off command's
+lines for the tile and then the top::
+
+    PASS  coverage     3 of 3 items passed, 301 s
+    PASS  mutants      2 of 2 items passed, 729 s
+    PASS  coverage     3 of 3 items passed, 468 s
+    PASS  mutants      2 of 2 items passed, 1224 s
+    check: passed
+
+Its time on an unloaded machine was not measured.
