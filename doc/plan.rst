@@ -566,6 +566,6 @@ RTL freeze
 
 The RTL is frozen at commit ``185bee6``, the last change that a layout run
 called for (the register clock root's scan input, from the shift-mode hold
-report of run U6, reviewed as C1 to C3). Coverage at both levels is 100% of
+report of run V6, reviewed as C1 to C3). Coverage at both levels is 100% of
 lines and branches at that commit. A later change to ``rtl/`` needs a reason
 from a report, a review or a failing test, named in its commit.

@@ -289,7 +289,7 @@ placement stage. Cells are synthesized cells; area is the die.
      - 0
      - 38,974, 142.992 x 95.310
      - ``first_signoff``
-   * - U1
+   * - V1
      - top, first tree
      - clock tree
      - -642.7 (router)
@@ -299,7 +299,7 @@ placement stage. Cells are synthesized cells; area is the die.
      - not run
      - 47,749
      - ``first_routing``
-   * - U2
+   * - V2
      - top, tile-to-port nets kept from repairs
      - clock tree
      - -304.5 (router)
@@ -309,7 +309,7 @@ placement stage. Cells are synthesized cells; area is the die.
      - not run
      - 47,749
      - ``first_routing``
-   * - U3
+   * - V3
      - top, R3 views
      - ECO; GDS failed
      - -55.5 (router)
@@ -319,7 +319,7 @@ placement stage. Cells are synthesized cells; area is the die.
      - 0
      - 47,285
      - ``first_routing``
-   * - U4
+   * - V4
      - top, SLVT for repairs
      - GDS from the ECO database
      - -7.7 (router, ECO)
@@ -329,7 +329,7 @@ placement stage. Cells are synthesized cells; area is the die.
      - 0
      - 47,285
      - ``first_routing``
-   * - U6
+   * - V6
      - top, clock roots fixed beside the pins
      - shift stage
      - -31.6 (router, ECO)
@@ -339,7 +339,7 @@ placement stage. Cells are synthesized cells; area is the die.
      - 0
      - 47,285
      - ``first_routing``
-   * - U7
+   * - V7
      - top, register root from the core tree
      - GDS
      - -32.4 (router, ECO)
@@ -349,7 +349,7 @@ placement stage. Cells are synthesized cells; area is the die.
      - 0
      - 47,285
      - ``first_routing``
-   * - U9
+   * - V9
      - top, SLVT clock tree
      - GDS
      - -111.6 (router)
@@ -359,7 +359,7 @@ placement stage. Cells are synthesized cells; area is the die.
      - 0
      - 47,285
      - ``first_routing``
-   * - U10
+   * - V10
      - top, shift hold ahead of the ECO
      - GDS
      - -26.6 (router)
@@ -369,20 +369,20 @@ placement stage. Cells are synthesized cells; area is the die.
      - 0
      - 47,285
      - ``first_routing``
-   * - U11
+   * - V11
      - top, lockup hops timed in shift only
-     - GDS; sign-off S3
-     - met (sign-off)
+     - GDS; sign-off S3, open
+     - +37.9
      - 0
-     - met (sign-off)
+     - +11.1
      - 0 (free tracks)
-     - see record
-     - 47,285, 590.112 x 278.100
+     - 0
+     - 47,715, 590.112 x 278.100
      - ``first_signoff``
 
 From R1 on, slack is the sign-off command's (setup at SS, hold at FF, every mode and corner)
 unless marked as the router's own reading, and DRC is the sign-off deck's count. Runs R1 to
-R5 and U1 to U11 used 8 threads.
+R5 and V1 to V11 used 8 threads.
 
 The CI runs of the landing, with short excerpts of the sign-off command's
 reports, are in ``landing_checks``.

@@ -34,7 +34,7 @@ which no sample on the 1/16-pixel grid can use, and the three unused top bits
 of a beat, and are now listed with that reason. The clock tree stage now puts a
 buffer on every input that meets logic.
 
-The first top run (U2 below) also showed the tile's ``out_valid`` driving
+The first top run (V2 below) also showed the tile's ``out_valid`` driving
 100 um of channel wire at 804 ps from the clock pin, and the top's hold repair
 padding ``out_ready`` straight from its port. R3 gave ``out_valid`` a 30 fF
 load in the tile's constraints and ``out_ready`` 50 ps of hold in hand (a
@@ -78,54 +78,54 @@ Top
    * - Run
      - Change
      - Result
-   * - U1
+   * - V1
      - first tree and routing, with the R2 tile views
      - after the tree -642.7 ps: hold buffers on the nets from tile pins to
        the die-edge ports landed in the band, 100 um away
-   * - U2
+   * - V2
      - nets from tile pins straight to ports kept from repairs
      - -304.5 ps after the tree, at ``blk3_valid`` (tile clock to
        ``out_valid`` 804 ps into the channel wire), which R3 mended in the tile
-   * - U3
+   * - V3
      - R3 views, global-route adjustment 0.2
      - routed -99.1 ps, after the ECO -55.5 ps in the walker's loop
        (``a_negative`` to ``move_value``); GDS failed, because KLayout took
        the tile's LEF path from the DEF's folder
-   * - U4
+   * - V4
      - SLVT offered to the top's repairs
      - ECO -7.7 ps; shift-mode hold -227.7 ps, whose repair after the ECO left
        functional setup at -2,382 ps
-   * - U5
+   * - V5
      - clock roots moved beside the clock pins at placement
      - the tree builder drew the core root back to the band's middle; shift
        hold -203.2 ps
-   * - U6
+   * - V6
      - clock roots fixed
      - shift hold -262.9 ps on every register-to-core path, because the
        register root took ``scan_clk`` from its pin; ECO -31.6 ps
-   * - U7
+   * - V7
      - register root's scan input from the core tree (RTL, reviewed as C1 to
        C3 in the design review)
      - shift hold -17.2 ps before repair, +6.1 after; the direct-net loop had
        also caught the supply nets, so the fill cells lost their supplies
-   * - U8
+   * - V8
      - supplies left out of that loop, reports on extracted wires
      - final -56.0 ps (router), flat clock insertion 637.6 ps against 595
-   * - U9
+   * - V9
      - SLVT clock tree at the top
      - flat insertion 588.6 ps; ECO -4.1 ps, then the shift stage's own
        repair loop took it to -111.6 ps
-   * - U10
+   * - V10
      - shift-mode hold repaired alone, ahead of the ECO
      - final -26.6 ps, all of it on the half-cycle hops from the lockup
        latches into the tiles' ``scan_in`` in functional mode
-   * - U11
+   * - V11
      - those hops timed in shift mode alone (functional constraints)
      - final 0.0 ps (latch inputs with time borrowed), hold +39.3 ps
        (router); sign-off run S3
 
-Sign-off run S3 of U11 is recorded in ``first_signoff``.
+Sign-off run S3 of V11 is recorded in ``first_signoff``.
 
 What was not checked here: the router's slack after the ECO differs from its
-final reading by up to 110 ps when a later stage changes cells (U9), so only
+final reading by up to 110 ps when a later stage changes cells (V9), so only
 the sign-off runs' figures are quoted as results.

@@ -2,7 +2,7 @@ First whole sign-off runs
 =========================
 
 Run S3 judged saved copies of the tile of layout run R5 and the top of layout
-run U11 (``build/snap/s3``, made from commit ``67754c4``), with the sign-off
+run V11 (``build/snap/s3``, made from commit ``67754c4``), with the sign-off
 configurations of commit ``3035ed7``, at 8 jobs, the tile first. The project's
 own checks then ran on the layouts and parasitics that these runs exported.
 
@@ -24,8 +24,17 @@ pending row for its run record, which was then removed.
 Top
 ---
 
-The top's run was still open on the checks below when this record was
-written. Each stands in ``signoff/pending`` with its figure.
+The top's run ended open on the checks below, each in ``signoff/pending`` with
+its figure. Every other check passed or failed only on a pending row that was
+stale, which the same commit removes::
+
+    FAIL  drc          3 of 4 items passed, 5724 s
+            fail pending/*: nothing fails under the pending row rhea_rast:drc: remove the row
+    figures: ... synth_cells=47715 ... power_mw=124.21 period_ns=0.943 setup_slack_ns=0.037934
+    hold_slack_ns=0.011142 timed_endpoints=50844 exceptions=9 excepted_endpoints=438
+    SIGNOFF FAIL rhea_rast (not signed off): 7 passed; failed: gatesim, placement, macros, grid,
+    routing, antenna, power, drc, lvs, corners, parasitics, slack, clocks, sdc, exceptions,
+    levels, record; open: equiv, rtl, structure, crossings, ir, electrical, constrained
 
 .. list-table::
    :header-rows: 1
@@ -70,13 +79,18 @@ written. Each stands in ``signoff/pending`` with its figure.
        of the register interface; four listed constant outputs that the tile
        now drives
      - listed with their reasons since
-   * - antenna
-     - none (the kit has no antenna rules)
-     - the stale pending row goes
+   * - constrained
+     - ``endpoints/func: 32 endpoints are unconstrained: blk0_data[156], ...``
+     - the tile ties the four top bits of a beat low and its timing view has
+       no arc for them, so no path reaches those ports. The top can tie them
+       itself.
 
-Slack passed at every mode and corner, with the tiles timed by their views,
-and so did the testbench, coverage, mutants, gate simulation, placement, grid,
-parasitics, corners, power and LVS.
+Slack passed at every mode and corner (setup +37.9 ps, hold +11.1 ps), with
+the tiles timed by their views, and so did the testbench, coverage, mutants,
+gate simulation, placement, grid, macros, routing, parasitics, corners,
+clocks, constraints, power (124.2 mW at the workload), DRC (0 violations, the
+deck on all 336 windows), LVS and the levels check, which read the tile's run
+S3. The run wrote its figures to ``runs/signoff.csv``.
 
 The project's own checks
 ------------------------
@@ -104,4 +118,10 @@ The project's own checks
      - no control output unknown in 600 cycles; the run without reset fails
    * - scan shift
      - tile: 8 chains of 1,325 or 1,326 flops, exact length and inversion;
-       the cut, swap and length faults each fail
+       the cut, swap and length faults each fail. Top: the run through all
+       eight chains (23,696 shift cycles) had not finished after 1 h 40 min
+       at a load average of 25, and is not counted
+   * - IR drop per tile placement, 1.25 times full load
+     - top part 0.39% to 0.59% at the tile pins, tile part 0.46% (VDD) and
+       0.53% (VSS), worst sum 1.11% (``u_tile3``, VSS); the top's own worst
+       1.60% at ``u_pb_ram1``; all within 3%

@@ -12,18 +12,21 @@ faces. The target is ASAP7 at 1.06 GHz (943 ps) at SS, 0.63 V, 100 C.
 ![Routed tile](doc/images/rast_tile_routed.png)
 
 The picture is the routed tile (`rast_tile`, 142.992 x 95.310 um, 67.4% cell
-utilization), from layout run R5 of `runs/`. The routed top of run U11 is
+utilization), from layout run R5 of `runs/`. The routed top of run V11 is
 `doc/images/rhea_rast_routed.png`.
 
 **Status: not signed off.** Both levels are routed to GDS. The tile passes its
 whole sign-off run (`SIGNOFF PASS rast_tile`, run S3). The top's whole run S3
-fails on checks that are listed below and in `signoff/pending`. The RTL is
+passes timing at every mode and corner, DRC, LVS, the testbench, coverage,
+mutants and gate simulation, and is open on electrical, IR, crossings,
+equivalence, constrained and structure, each listed below and in
+`signoff/pending`. The RTL is
 frozen at commit `185bee6` (`doc/plan.rst`, RTL freeze).
 
 ## Targets
 
 Layout figures are from sign-off run S3 of each level: the tile of layout run
-R5 and the top of layout run U11, both built from commit `67754c4` (the
+R5 and the top of layout run V11, both built from commit `67754c4` (the
 snapshot's commit), judged by the `signoff` command at commit `3035ed7`. The
 project's own checks ran on the layouts that those sign-off runs exported.
 `runs/first_routing.rst` and `runs/first_signoff.rst` give each figure's source.
@@ -31,7 +34,7 @@ project's own checks ran on the layouts that those sign-off runs exported.
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
 | Tile setup and hold, every mode and corner | not negative | setup +15.3 ps (func SS), hold +12.1 ps (func FF) | sign-off S3, tile | met |
-| Top setup and hold, every mode and corner (tile by its views) | not negative | met at every corner | sign-off S3, top | met |
+| Top setup and hold, every mode and corner (tile by its views) | not negative | setup +37.9 ps, hold +11.1 ps | sign-off S3, top | met |
 | Flat setup and hold across both levels | not negative | func SS setup +30.0 ps, func FF hold +0.8 ps, shift FF hold +0.8 ps | `make flat-timing` on S3 | met |
 | Core clock insertion, flat | at most 595 ps | 578.5 ps | `make clock-insertion` on S3 | met |
 | Register clock insertion, flat | at most 714 ps | 533.1 ps | `make clock-insertion` on S3 | met |
@@ -43,12 +46,13 @@ project's own checks ran on the layouts that those sign-off runs exported.
 | SRAM enables on idle cycles | low on every cycle | low on every cycle | `make power-ratios` on S3 | met |
 | SLVT share of cells | at most 28% | 2.5% (tile 0%, top 13.9%) | `make netlist-shares` on S3 | met |
 | Flops behind clock gates | at least 90% | 99.5% (tile 100%, top 94.9%) | `make netlist-shares` on S3 | met |
-| Static IR drop per rail, each tile placement | at most 3% | see `doc/ir.rst` | `make ir-tiles` on S3 | see below |
+| Static IR drop per rail, each tile placement, at 1.25 times full load | at most 3% | 1.11% (u_tile3 VSS), 1.60% at the top's own worst pin | `make ir-tiles` on S3 | met |
 | Tile IR drop, own share | at most 0.8% | 0.37% (2.30 mV) | sign-off S3, tile | met |
-| DRC, LVS | sign-off | tile clean; top see below | sign-off S3 | tile met |
+| Top IR drop, own share | at most 1.6% | 2.01% VDD, 2.16% VSS, at the primitive buffer SRAM pins | sign-off S3, top | **missed** |
+| DRC, LVS | sign-off | 0 violations and pass at both levels | sign-off S3 | met |
 | Coverage | 90% lines and branches | 100% and 100% at both levels | sign-off S3 | met |
 | Mutants | 85% of 30, 70% of 20 in control | tile 93% and 90%, top 90% and 90% | sign-off S3 | met |
-| Scan shift, every chain | exact length and inversion | tile 8 chains of 1,325 or 1,326 flops | `make scan-shift` on S3 | tile met, top see below |
+| Scan shift, every chain | exact length and inversion | tile 8 chains of 1,325 or 1,326 flops; top not completed | `make scan-shift` on S3 | tile met, top open |
 | Four-state reset on the netlists | no control output unknown | none unknown; the unreset run fails | `make xcheck-netlist` on S3 | met |
 | Tile synthesized cells | at most 54,000 (estimate 27,000) | 38,974 | synthesis | met, estimate exceeded |
 | Top synthesized cells | at most 35,000 x 1.5 | 47,285 | synthesis | within the size bar, estimate exceeded |
@@ -130,8 +134,13 @@ Open, each with its row in `signoff/pending`:
   bypass into the logic behind it.
 - The top's structure check reported the register block's never-read address
   and protection bits; they are listed with their reason after run S3.
-- The scan shift simulation of the whole top and the IR sum per tile
-  placement on the S3 layouts are recorded in `runs/first_signoff.rst`.
+- The top's IR drop is 2.01% (VDD) and 2.16% (VSS) in the sign-off command's
+  reading against its 1.6% share, at the primitive buffer SRAMs' pins in the
+  middle of the band. The project's own solver reads 1.60% there, and its sum
+  at each tile placement stays under 1.2% of the 3% limit.
+- The scan shift simulation of the whole top through all eight chains had not
+  finished on the S3 netlists when this landed (it needs about 2 hours at this
+  load); it passed on the placed netlists.
 - No testbench run checks that `reg_clk` restarts two `clk` edges after either
   reset is released while the other stays asserted (review case C3).
 - Both levels are far above the requirements' cell estimate: 472,459 cells in
