@@ -71,14 +71,18 @@ stale, which the same commit removes::
      - ``reset/rst_n: reg_rst_n to u_regs.control_q[0]: stage 1 of 2 ... feeds
        u_config.config0[0] ...``; 32 unlisted crossings from the tiles'
        ``out_data[159:156]``
-     - the router rebuilt the register synchronizer's scan bypass into the
-       logic behind it, so the search traces the raw reset into the register
-       block. The tied output bits are listed as static crossings since.
+     - synthesis merged the register synchronizer's scan bypass multiplexer
+       into the logic behind it (an OA222 that takes ``reg_rst_n``,
+       ``scan_mode`` and the second stage), so the search traces the raw
+       reset into the register block. A fixed cell behind the wrapper would
+       keep the bypass apart. The tied output bits are listed as static
+       crossings since, and a check of crossings alone on S3 then found only
+       the reset item.
    * - structure
      - ``10 unread inputs``: the low two address bits and the protection bits
        of the register interface; four listed constant outputs that the tile
        now drives
-     - listed with their reasons since
+     - listed with their reasons since; structure alone on S3 then passed
    * - constrained
      - ``endpoints/func: 32 endpoints are unconstrained: blk0_data[156], ...``
      - the tile ties the four top bits of a beat low and its timing view has

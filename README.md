@@ -130,10 +130,12 @@ Open, each with its row in `signoff/pending`:
   the router rebuilt logic cones, and the tiles' `scan_in` pins differ from
   the RTL, which ties them, since the inserted-scan entry names only ports.
 - The crossing search traces `reg_rst_n` into 128 register inputs of the
-  register block, because the router rebuilt the reset synchronizer's scan
-  bypass into the logic behind it.
+  register block, because synthesis merged the reset synchronizer's scan
+  bypass multiplexer into the logic behind it. The bypass needs a fixed cell
+  behind the synchronizer's wrapper, which is an RTL change after the freeze.
 - The top's structure check reported the register block's never-read address
-  and protection bits; they are listed with their reason after run S3.
+  and protection bits in run S3. They are listed with their reason since, and
+  the structure check passes on the S3 layout with that list.
 - The top's IR drop is 2.01% (VDD) and 2.16% (VSS) in the sign-off command's
   reading against its 1.6% share, at the primitive buffer SRAMs' pins in the
   middle of the band. The project's own solver reads 1.60% there, and its sum
