@@ -114,7 +114,8 @@ full size (frozen), the testbench with full line and branch coverage, both
 levels routed to GDS with the tile's views for each corner, the tile's whole
 sign-off (PASS), and every project check run once on the routed layouts.
 
-Open, each with its row in `signoff/pending`:
+Open (each sign-off item and each missed target has a row in
+`signoff/pending`):
 
 - Quarter load draws 58.0% of full-load standard-cell power against 45%. At
   quarter load the top accepts a triangle every 4 cycles, while at full load
@@ -133,9 +134,9 @@ Open, each with its row in `signoff/pending`:
   register block, because synthesis merged the reset synchronizer's scan
   bypass multiplexer into the logic behind it. The bypass needs a fixed cell
   behind the synchronizer's wrapper, which is an RTL change after the freeze.
-- The top's structure check reported the register block's never-read address
-  and protection bits in run S3. They are listed with their reason since, and
-  the structure check passes on the S3 layout with that list.
+- 32 stream ports (the four top bits of each beat) are unconstrained, because
+  the tile ties those bits low and its timing view has no arc for them. The
+  top can tie them itself.
 - The top's IR drop is 2.01% (VDD) and 2.16% (VSS) in the sign-off command's
   reading against its 1.6% share, at the primitive buffer SRAMs' pins in the
   middle of the band. The project's own solver reads 1.60% there, and its sum
@@ -154,3 +155,9 @@ Open, each with its row in `signoff/pending`:
   register's constant. The throughput run catches an ID above the tile's
   count, not one below it.
 - Latency is 38 of the 40 cycles allowed.
+- `make signoff` has not run end to end from a clean checkout. Run S3 used its
+  steps one by one, on saved copies of the layouts.
+
+The register block's never-read address and protection bits, which run S3's
+structure check reported, are listed with their reason since, and structure
+passes on the S3 layout with that list.
