@@ -347,7 +347,7 @@ placement stage. Cells are synthesized cells; area is the die.
      - shift +6.1
      - not read
      - 0
-     - 47,285
+     - 47,715
      - ``first_routing``
    * - V9
      - top, SLVT clock tree
@@ -357,7 +357,7 @@ placement stage. Cells are synthesized cells; area is the die.
      - +36.8
      - not read
      - 0
-     - 47,285
+     - 47,715
      - ``first_routing``
    * - V10
      - top, shift hold ahead of the ECO
@@ -367,7 +367,7 @@ placement stage. Cells are synthesized cells; area is the die.
      - +39.4
      - not read
      - 0
-     - 47,285
+     - 47,715
      - ``first_routing``
    * - V11
      - top, lockup hops timed in shift only

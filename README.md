@@ -55,7 +55,7 @@ project's own checks ran on the layouts that those sign-off runs exported.
 | Scan shift, every chain | exact length and inversion | tile 8 chains of 1,325 or 1,326 flops; top not completed | `make scan-shift` on S3 | tile met, top open |
 | Four-state reset on the netlists | no control output unknown | none unknown; the unreset run fails | `make xcheck-netlist` on S3 | met |
 | Tile synthesized cells | at most 54,000 (estimate 27,000) | 38,974 | synthesis | met, estimate exceeded |
-| Top synthesized cells | at most 35,000 x 1.5 | 47,285 | synthesis | within the size bar, estimate exceeded |
+| Top synthesized cells | at most 35,000 x 1.5 | 47,715 | synthesis | within the size bar, estimate exceeded |
 
 ## Using the repository
 
