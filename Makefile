@@ -29,7 +29,7 @@ TILE_VIEW = $$([ -f $(TILE_LAYOUT)/rast_tile_slow.lib ] && echo $(TILE_LAYOUT)/r
 
 .PHONY: all check synth synth-tile synth-top place-tile place-top cts-tile route-tile final-tile cts-top route-top final-top views-tile floorplan-tile floorplan-top eq-tile early early-tile \
         early-top power-sources bench bench-tile bench-top mutants mutants-tile mutants-top model design-files xcheck signoff versions \
-        flat-timing clock-insertion flat-timing-fault clock-insertion-fault ir-tiles ir-tiles-fault \
+        flat-timing flat-placed clock-insertion flat-timing-fault clock-insertion-fault ir-tiles ir-tiles-fault \
         power-ratios power-ratios-fault netlist-shares netlist-shares-fault \
         scan-shift scan-shift-tile scan-shift-top scan-shift-faults xcheck-netlist handoff clean FORCE
 
@@ -292,6 +292,19 @@ clock-insertion-fault:
 	  echo "clock insertion passed limits of 1 ps"; exit 1; fi
 	@grep -E '^fail: (clk insertion|reg_clk insertion|skew)' build/flat/fault/clock/func.SS/summary.txt
 	@echo "clock insertion fails on limits below the measured figures, as it must"
+
+# Before the routed views exist: the placed netlists with wires estimated from the placement and
+# ideal clocks. The estimate writes no constant net, so those are excused.
+flat-placed:
+	@mkdir -p build/flat/placed
+	@for design in rast_tile rhea_rast; do \
+	  DESIGN=$$design OUTPUT=build/flat/placed $(LAYOUT) scripts/placed_parasitics.tcl \
+	    > build/flat/placed/$$design.log 2>&1 || { tail -5 build/flat/placed/$$design.log; exit 1; }; \
+	done
+	$(MAKE) --no-print-directory flat-timing FLAT_OUT=build/flat/placed \
+	  FLAT_TOP_NETLIST=build/flat/placed/rhea_rast.v FLAT_TILE_NETLIST=build/flat/placed/rast_tile.v \
+	  FLAT_TOP_SPEF=build/flat/placed/rhea_rast.spef FLAT_TILE_SPEF=build/flat/placed/rast_tile.spef \
+	  FLAT_CLOCK_TREE=0 FLAT_EXCUSED='TIE* s_axil_*resp* */out_data?15?]'
 
 # IR drop at each tile placement: the top's drop at each tile's supply pins plus the tile's own
 # worst drop, per rail, at 1.25 times full load.

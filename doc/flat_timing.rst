@@ -117,8 +117,15 @@ only when the check fails and names the expected reason.
 Results
 -------
 
-The final layouts did not exist when these checks were written, so the
-figures below come from two earlier states of the layout.
+Sign-off run S3 is the result of record. On the netlists and SPEF that S3
+exported, every session passed: func SS setup +29.98 ps and hold +24.60 ps,
+func FF setup +235.83 ps and hold +0.82 ps, shift SS setup +2,411 ps and hold
++32.25 ps, shift FF setup +2,655 ps and hold +0.79 ps. The clock check gave
+578.52 ps for the latest core flop (limit 595), 533.06 ps for the latest
+register-clock flop (limit 714) and 71.03 ps of skew over 94,492 flops (limit
+100), with the tiles' clock pins at 275.7 to 295.0 ps.
+
+The runs below came before S3, from two earlier states of the layout.
 
 * Run F1: both levels placed (the top's ``3_place.def`` written at 12:58 and
   the tile's at 12:45 on 2026-12-20), wires estimated from the placement,

@@ -142,6 +142,19 @@ already in the folder again without running the router, which
 ``make ir-tiles-fail`` uses with a limit below the figure to show the check
 failing.
 
+Sign-off run S3
+---------------
+
+This is the result of record. Both levels are the routed layouts that their
+S3 runs exported, each with its run's power at 1.25 times the workload's.
+The top's part at the tile pins is 0.39% to 0.59%, the tile's own worst is
+0.46% on VDD and 0.53% on VSS, and the worst sum at any tile placement is
+1.11% (``u_tile3``, VSS), within the 3% limit. The top's own worst pin is
+``u_pb_ram1`` at 1.60% (VDD), also the worst point of the whole block. The
+sign-off command's own reading of the top at the same power is 2.01% (VDD)
+and 2.16% (VSS) at the SRAM pins, against the top's 1.6% share, with its own
+layer resistances (see below).
+
 Routed tile with its sign-off power, placed top
 -----------------------------------------------
 

@@ -141,6 +141,17 @@ pin activity and 91 s in the timer.
 Results
 -------
 
+Sign-off run S3 is the result of record. On the final netlists that S3
+exported, with its SS parasitics of each level, the standard cells drew
+13.631 mW idle, 61.862 mW at quarter load and 106.597 mW at full load (top
+8.258, 28.661 and 22.646 mW), so idle is 12.79% of full load (limit 15%) and
+quarter load 58.03% (limit 45%, missed). The SRAM estimate adds 1.200, 6.770
+and 6.372 mW. Every SRAM enable was low on every idle cycle. Tiles 0 and 1 were
+busy 1.000 of the quarter-load window, and every tile 0.998 to 1.000 of the
+full-load window. Every pin was annotated, and 434 drivers had no parasitics.
+
+The runs below came before S3.
+
 Two runs are listed. Run F is the routed netlists of both levels
 (``6_final.v``, top sha256 ``1b67da58f316``, tile ``c47ed8b8e911``) with the
 router's own SPEF of each level (``6_final.spef``), the tile's for all eight
