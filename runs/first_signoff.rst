@@ -123,8 +123,9 @@ The project's own checks
    * - scan shift
      - tile: 8 chains of 1,325 or 1,326 flops, exact length and inversion;
        the cut, swap and length faults each fail. Top: the run through all
-       eight chains (23,696 shift cycles) had not finished after 1 h 40 min
-       at a load average of 25, and is not counted
+       eight chains (23,696 shift cycles) ran past its 2 h limit at a load
+       average of 25, and a rerun on the idle machine had not ended after
+       40 minutes; it counts as failed
    * - IR drop per tile placement, 1.25 times full load
      - top part 0.39% to 0.59% at the tile pins, tile part 0.46% (VDD) and
        0.53% (VSS), worst sum 1.11% (``u_tile3``, VSS); the top's own worst

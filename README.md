@@ -141,9 +141,10 @@ Open (each sign-off item and each missed target has a row in
   reading against its 1.6% share, at the primitive buffer SRAMs' pins in the
   middle of the band. The project's own solver reads 1.60% there, and its sum
   at each tile placement stays under 1.2% of the 3% limit.
-- The scan shift simulation of the whole top through all eight chains had not
-  finished on the S3 netlists when this landed (it needs about 2 hours at this
-  load); it passed on the placed netlists.
+- The scan shift simulation of the whole top through all eight chains has not
+  completed on the S3 netlists. The first run ran past its 2 h limit while the
+  top's sign-off loaded the machine, and a rerun on the idle machine had not
+  ended after 40 minutes when this landed. It passed on the placed netlists.
 - No testbench run checks that `reg_clk` restarts two `clk` edges after either
   reset is released while the other stays asserted (review case C3).
 - Both levels are far above the requirements' cell estimate: 472,459 cells in
