@@ -97,7 +97,7 @@ $(TOP_LAYOUT)/3_place.def: $(TOP_LAYOUT)/inputs.sha
 # slow and the fast corner, so that hold is repaired where it binds.
 define layout_stages
 $(2)/$(3).sha: FORCE | $(2)/$(4).def $(6)
-	@scripts/stamp.sh $$@ $(2)/$(4).def flow/$(5).tcl flow/setup.tcl flow/settings/$(1).tcl flow/settings/$(1).routing.tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc $(HOOKS) $(6)
+	@scripts/stamp.sh $$@ $(2)/$(4).def flow/$(5).tcl flow/setup.tcl flow/reroute.tcl flow/settings/$(1).tcl flow/settings/$(1).routing.tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc $(HOOKS) $(6)
 
 $(2)/$(3).def: $(2)/$(3).sha
 	@echo "$(5): $(1)"

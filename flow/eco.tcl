@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
+source [file join $flow_dir reroute.tcl]
 
 read_stage 5_shift
 set sdc [env_or SDC [file join $repo_dir constraints $design.func.sdc]]
@@ -23,15 +24,11 @@ report_tns
 set eco_done 0
 hook eco
 if {!$eco_done} {
-  global_route -start_incremental
-  repair_design
-  repair_timing -setup -setup_margin $eco_setup_margin
-  repair_timing -hold -hold_margin $eco_hold_margin
-  detailed_placement
-  global_route -end_incremental
-  lassign [split $signal_layers -] bottom_layer top_layer
-  detailed_route -output_drc [file join $results 6_eco_drc.rpt] \
-    -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+  repair_and_reroute {
+    repair_design
+    repair_timing -setup -setup_margin $eco_setup_margin
+    repair_timing -hold -hold_margin $eco_hold_margin
+  } 6_eco_drc.rpt
 }
 extract_parasitics -ext_model_file $extraction_rules -for_timing
 

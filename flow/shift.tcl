@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
+source [file join $flow_dir reroute.tcl]
 
 # The other stages time the functional mode alone. Shift mode clocks the same trees from
 # scan_clk through the clock multiplexers, so its hold is repaired here, at the fast corner and
@@ -21,13 +22,9 @@ report_tns -min
 # HOLD REPAIR
 # Hold alone, without the router's own loop, whose slew and setup passes would read the shift
 # constraints and undo functional repairs.
-global_route -start_incremental
-repair_timing -hold -hold_margin $eco_hold_margin
-detailed_placement
-global_route -end_incremental
-lassign [split $signal_layers -] bottom_layer top_layer
-detailed_route -output_drc [file join $results 5_shift_drc.rpt] \
-  -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+repair_and_reroute {
+  repair_timing -hold -hold_margin $eco_hold_margin
+} 5_shift_drc.rpt
 extract_parasitics -ext_model_file $extraction_rules -for_timing
 
 report_worst_slack -min
