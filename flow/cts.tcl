@@ -23,19 +23,18 @@ foreach {pattern master} $root_gate_sizes {
 }
 
 # DIRECT PORT NETS
-# A net from a partition's pin straight to a port crosses no rows, so a repair buffer on it would
-# land in the band and double its wire. Repairs leave these nets alone.
+# A net from one partition pin straight to one port crosses no rows, so a repair buffer on it
+# would land in the band and double its wire. Repairs leave these nets alone. A port net with
+# other loads, such as scan_en, is repaired as usual.
 set direct 0
 foreach net [$block getNets] {
-  if {[llength [$net getBTerms]] == 0 || [$net getSigType] in {POWER GROUND}} {
+  set iterms [$net getITerms]
+  if {[llength [$net getBTerms]] != 1 || [llength $iterms] != 1 || [$net getSigType] in {POWER GROUND}} {
     continue
   }
-  foreach iterm [$net getITerms] {
-    if {[[[$iterm getInst] getMaster] getName] in $partitions} {
-      $net setDoNotTouch 1
-      incr direct
-      break
-    }
+  if {[[[[lindex $iterms 0] getInst] getMaster] getName] in $partitions} {
+    $net setDoNotTouch 1
+    incr direct
   }
 }
 puts "direct port nets: $direct"

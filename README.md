@@ -124,7 +124,9 @@ Open (each sign-off item and each missed target has a row in
   than at full load because each two-block triangle brings a new descriptor.
 - The top's electrical check fails on two counts. The tiles' `scan_en` pins
   have 1.8 ns slews, because the flow kept every net from a tile pin to a port
-  free of repairs and `scan_en` is such a net with many loads. And 1,293
+  free of repairs and `scan_en` is such a net with many loads. The clock tree
+  stage now keeps only nets with one port and one tile pin, which has not
+  been laid out or judged yet. And 1,293
   stream ports meet a tile pin with no buffer, because no rows lie between the
   tiles and the die edge.
 - The top's equivalence against the RTL leaves 231 registers undecided after
