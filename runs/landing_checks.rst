@@ -74,7 +74,18 @@ routed layouts.
 First full pass
 ---------------
 
-A clean clone of commit ``3035ed7`` ran ``.ci/run`` with an empty HOME while
+A first clean clone of commit ``8114afb``, with the steps side by side, failed
+at the top's floorplan::
+
+    [ERROR ORD-0001] /tmp/ci_clone/build/rast_tile/layout/rast_tile.lef does not exist.
+
+The top's synthesis had picked the tile's view when make started, before the
+tile was placed, and nothing made the top wait for it. The Makefile now
+chooses the view when the recipe runs, after an order-only wait on the tile's
+placement (commit ``3035ed7``). The tile's steps and the function lane passed
+in that run.
+
+A second clean clone of commit ``3035ed7`` ran ``.ci/run`` with an empty HOME while
 the top's whole sign-off run and the top's scan shift simulation loaded the
 machine (load average 24 to 27 on 15 cores). It passed in under 31 minutes,
 with the steps running side by side, and the equivalence check of the placed

@@ -30,6 +30,9 @@ R5 and the top of layout run V11, both built from commit `67754c4` (the
 snapshot's commit), judged by the `signoff` command at commit `3035ed7`. The
 project's own checks ran on the layouts that those sign-off runs exported.
 `runs/first_routing.rst` and `runs/first_signoff.rst` give each figure's source.
+Two later flow commits, `f5c66fd` (one procedure for the repair and reroute
+steps) and `373bd9a` (`scan_en` no longer kept from repairs), have not been
+laid out or judged yet.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
