@@ -74,7 +74,7 @@ routed layouts.
 First full pass
 ---------------
 
-A first clean clone of commit ``8114afb``, with the steps side by side, failed
+A first clean clone of commit ``6278512``, with the steps side by side, failed
 at the top's floorplan::
 
     [ERROR ORD-0001] /tmp/ci_clone/build/rast_tile/layout/rast_tile.lef does not exist.
