@@ -9,6 +9,9 @@ LAYOUT = LAYOUT_HOOKS=tools/hooks laypnr -exit
 
 # SIMULATION
 SIMULATE = poppy sim
+# The kit's cell models give every path a zero delay. Their zero-limit timing checks only slow a
+# shift through the whole block (past 2 h on the routed top, 160 s without them on 8 threads).
+SIMULATE_SCAN = poppy sim -nospecify --threads $(THREADS)
 CELL_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 
 # VERSIONS
