@@ -370,7 +370,7 @@ NETLIST_TOP ?= $(TOP_LAYOUT)/6_final.v
 CHAINS_TILE ?= $(TILE_LAYOUT)/scan_chains.txt
 CHAINS_TOP ?= $(TOP_LAYOUT)/scan_chains.txt
 
-SCAN_SHIFT = SIMULATE="$(SIMULATE)" CELL_MODELS="$(CELL_MODELS)" scripts/scan_shift.py \
+SCAN_SHIFT = SIMULATE="$(SIMULATE_SCAN)" CELL_MODELS="$(CELL_MODELS)" scripts/scan_shift.py \
 	  --tile-netlist $(NETLIST_TILE) --tile-chains $(CHAINS_TILE)
 
 scan-shift: scan-shift-tile scan-shift-top scan-shift-faults

@@ -123,9 +123,11 @@ The project's own checks
    * - scan shift
      - tile: 8 chains of 1,325 or 1,326 flops, exact length and inversion;
        the cut, swap and length faults each fail. Top: the run through all
-       eight chains (23,696 shift cycles) ran past its 2 h limit at a load
-       average of 25, and a rerun on the idle machine had not ended after
-       40 minutes; it counts as failed
+       eight chains (23,696 shift cycles) first ran past its 2 h limit at a
+       load average of 25, and a rerun on the idle machine had not ended
+       after 40 minutes. Without the cell models' specify blocks (all zero
+       delays) it passed in 160 s: 8 chains of 11,807 to 11,816 flops, exact
+       length and inversion, no cell read wrong
    * - IR drop per tile placement, 1.25 times full load
      - top part 0.39% to 0.59% at the tile pins, tile part 0.46% (VDD) and
        0.53% (VSS), worst sum 1.11% (``u_tile3``, VSS); the top's own worst

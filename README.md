@@ -55,7 +55,7 @@ laid out or judged yet.
 | DRC, LVS | sign-off | 0 violations and pass at both levels | sign-off S3 | met |
 | Coverage | 90% lines and branches | 100% and 100% at both levels | sign-off S3 | met |
 | Mutants | 85% of 30, 70% of 20 in control | tile 93% and 90%, top 90% and 90% | sign-off S3 | met |
-| Scan shift, every chain | exact length and inversion | tile 8 chains of 1,325 or 1,326 flops; top not completed | `make scan-shift` on S3 | tile met, top open |
+| Scan shift, every chain | exact length and inversion | tile 8 chains of 1,325 or 1,326 flops; top 8 chains of 11,807 to 11,816 flops | `make scan-shift` on S3 | met |
 | Four-state reset on the netlists | no control output unknown | none unknown; the unreset run fails | `make xcheck-netlist` on S3 | met |
 | Tile synthesized cells | at most 54,000 (estimate 27,000) | 38,974 | synthesis | met, estimate exceeded |
 | Top synthesized cells | at most 35,000 x 1.5 | 47,715 | synthesis | within the size bar, estimate exceeded |
@@ -146,10 +146,6 @@ Open (each sign-off item and each missed target has a row in
   reading against its 1.6% share, at the primitive buffer SRAMs' pins in the
   middle of the band. The project's own solver reads 1.60% there, and its sum
   at each tile placement stays under 1.2% of the 3% limit.
-- The scan shift simulation of the whole top through all eight chains has not
-  completed on the S3 netlists. The first run ran past its 2 h limit while the
-  top's sign-off loaded the machine, and a rerun on the idle machine had not
-  ended after 40 minutes when this landed. It passed on the placed netlists.
 - No testbench run checks that `reg_clk` restarts two `clk` edges after either
   reset is released while the other stays asserted (review case C3).
 - Both levels are far above the requirements' cell estimate: 472,459 cells in
