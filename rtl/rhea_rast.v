@@ -164,13 +164,7 @@ module rhea_rast (
   wire [7:0]    tile_cmd_credit;
   wire [7:0]    tile_desc_credit;
   wire [7:0]    block_valid;
-  wire [7:0]    scan_chain0;
-  wire [7:0]    scan_chain1;
-  wire [7:0]    scan_chain2;
-  wire [7:0]    scan_chain3;
-  wire [7:0]    scan_chain5;
-  wire [7:0]    scan_chain6;
-  wire [7:0]    scan_chain7;
+  wire [1279:0] tile_out_data;     // one beat per tile
 
   // CLOCKS AND RESETS
   rast_clocks u_clocks (
@@ -209,6 +203,16 @@ module rhea_rast (
   assign blk5_valid     = block_valid[5] & stream_sync_rst_n[5];
   assign blk6_valid     = block_valid[6] & stream_sync_rst_n[6];
   assign blk7_valid     = block_valid[7] & stream_sync_rst_n[7];
+
+  // The top four bits of every beat are zero, tied here rather than taken from the tiles.
+  assign blk0_data      = {4'h0, tile_out_data[155:0]};
+  assign blk1_data      = {4'h0, tile_out_data[315:160]};
+  assign blk2_data      = {4'h0, tile_out_data[475:320]};
+  assign blk3_data      = {4'h0, tile_out_data[635:480]};
+  assign blk4_data      = {4'h0, tile_out_data[795:640]};
+  assign blk5_data      = {4'h0, tile_out_data[955:800]};
+  assign blk6_data      = {4'h0, tile_out_data[1115:960]};
+  assign blk7_data      = {4'h0, tile_out_data[1275:1120]};
 
   // REGISTERS
   rast_regs u_regs (
@@ -567,14 +571,17 @@ module rhea_rast (
   );
 
   // TILES
-  // Scan chain k runs through tiles 0, 1, 2, 3, 7, 6, 5 and 4. The top's own
-  // segment goes between scan_in and tile 0 when the scan flops are inserted.
+  // Scan chain k runs through the top's own segment and then tiles 0, 1, 2, 3, 7, 6, 5 and 4.
+  // The chains are stitched in layout. Until then the tiles' scan inputs are held low, as the
+  // stitched chains hold them outside shift, and scan_out is tied.
+  assign scan_out = 8'h00;
+
   rast_tile u_tile0 (
     .clk         (core_clk),
     .rst_n       (tile_rst_n[0]),
     .scan_en     (scan_en),
-    .scan_in     (scan_in),
-    .scan_out    (scan_chain0),
+    .scan_in     (8'h00),
+    .scan_out    (),
     .desc_valid  (tile_desc_valid[0]),
     .desc_beat   (tile_desc_beat[0]),
     .desc_data   (tile_desc_data[279:0]),
@@ -584,15 +591,15 @@ module rhea_rast (
     .cmd_credit  (tile_cmd_credit[0]),
     .out_valid   (block_valid[0]),
     .out_ready   (blk0_ready),
-    .out_data    (blk0_data)
+    .out_data    (tile_out_data[159:0])
   );
 
   rast_tile u_tile1 (
     .clk         (core_clk),
     .rst_n       (tile_rst_n[1]),
     .scan_en     (scan_en),
-    .scan_in     (scan_chain0),
-    .scan_out    (scan_chain1),
+    .scan_in     (8'h00),
+    .scan_out    (),
     .desc_valid  (tile_desc_valid[1]),
     .desc_beat   (tile_desc_beat[1]),
     .desc_data   (tile_desc_data[559:280]),
@@ -602,15 +609,15 @@ module rhea_rast (
     .cmd_credit  (tile_cmd_credit[1]),
     .out_valid   (block_valid[1]),
     .out_ready   (blk1_ready),
-    .out_data    (blk1_data)
+    .out_data    (tile_out_data[319:160])
   );
 
   rast_tile u_tile2 (
     .clk         (core_clk),
     .rst_n       (tile_rst_n[2]),
     .scan_en     (scan_en),
-    .scan_in     (scan_chain1),
-    .scan_out    (scan_chain2),
+    .scan_in     (8'h00),
+    .scan_out    (),
     .desc_valid  (tile_desc_valid[2]),
     .desc_beat   (tile_desc_beat[2]),
     .desc_data   (tile_desc_data[839:560]),
@@ -620,15 +627,15 @@ module rhea_rast (
     .cmd_credit  (tile_cmd_credit[2]),
     .out_valid   (block_valid[2]),
     .out_ready   (blk2_ready),
-    .out_data    (blk2_data)
+    .out_data    (tile_out_data[479:320])
   );
 
   rast_tile u_tile3 (
     .clk         (core_clk),
     .rst_n       (tile_rst_n[3]),
     .scan_en     (scan_en),
-    .scan_in     (scan_chain2),
-    .scan_out    (scan_chain3),
+    .scan_in     (8'h00),
+    .scan_out    (),
     .desc_valid  (tile_desc_valid[3]),
     .desc_beat   (tile_desc_beat[3]),
     .desc_data   (tile_desc_data[1119:840]),
@@ -638,15 +645,15 @@ module rhea_rast (
     .cmd_credit  (tile_cmd_credit[3]),
     .out_valid   (block_valid[3]),
     .out_ready   (blk3_ready),
-    .out_data    (blk3_data)
+    .out_data    (tile_out_data[639:480])
   );
 
   rast_tile u_tile4 (
     .clk         (core_clk),
     .rst_n       (tile_rst_n[4]),
     .scan_en     (scan_en),
-    .scan_in     (scan_chain5),
-    .scan_out    (scan_out),
+    .scan_in     (8'h00),
+    .scan_out    (),
     .desc_valid  (tile_desc_valid[4]),
     .desc_beat   (tile_desc_beat[0]),
     .desc_data   (tile_desc_data[279:0]),
@@ -656,15 +663,15 @@ module rhea_rast (
     .cmd_credit  (tile_cmd_credit[4]),
     .out_valid   (block_valid[4]),
     .out_ready   (blk4_ready),
-    .out_data    (blk4_data)
+    .out_data    (tile_out_data[799:640])
   );
 
   rast_tile u_tile5 (
     .clk         (core_clk),
     .rst_n       (tile_rst_n[5]),
     .scan_en     (scan_en),
-    .scan_in     (scan_chain6),
-    .scan_out    (scan_chain5),
+    .scan_in     (8'h00),
+    .scan_out    (),
     .desc_valid  (tile_desc_valid[5]),
     .desc_beat   (tile_desc_beat[1]),
     .desc_data   (tile_desc_data[559:280]),
@@ -674,15 +681,15 @@ module rhea_rast (
     .cmd_credit  (tile_cmd_credit[5]),
     .out_valid   (block_valid[5]),
     .out_ready   (blk5_ready),
-    .out_data    (blk5_data)
+    .out_data    (tile_out_data[959:800])
   );
 
   rast_tile u_tile6 (
     .clk         (core_clk),
     .rst_n       (tile_rst_n[6]),
     .scan_en     (scan_en),
-    .scan_in     (scan_chain7),
-    .scan_out    (scan_chain6),
+    .scan_in     (8'h00),
+    .scan_out    (),
     .desc_valid  (tile_desc_valid[6]),
     .desc_beat   (tile_desc_beat[2]),
     .desc_data   (tile_desc_data[839:560]),
@@ -692,15 +699,15 @@ module rhea_rast (
     .cmd_credit  (tile_cmd_credit[6]),
     .out_valid   (block_valid[6]),
     .out_ready   (blk6_ready),
-    .out_data    (blk6_data)
+    .out_data    (tile_out_data[1119:960])
   );
 
   rast_tile u_tile7 (
     .clk         (core_clk),
     .rst_n       (tile_rst_n[7]),
     .scan_en     (scan_en),
-    .scan_in     (scan_chain3),
-    .scan_out    (scan_chain7),
+    .scan_in     (8'h00),
+    .scan_out    (),
     .desc_valid  (tile_desc_valid[7]),
     .desc_beat   (tile_desc_beat[3]),
     .desc_data   (tile_desc_data[1119:840]),
@@ -710,7 +717,7 @@ module rhea_rast (
     .cmd_credit  (tile_cmd_credit[7]),
     .out_valid   (block_valid[7]),
     .out_ready   (blk7_ready),
-    .out_data    (blk7_data)
+    .out_data    (tile_out_data[1279:1120])
   );
 
 endmodule

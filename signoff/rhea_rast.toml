@@ -57,6 +57,11 @@ names = ["s_axil_bresp", "s_axil_rresp"]
 reason = "every register response is OKAY"
 
 [[allow]]
+what = "constant_output"
+names = ["blk*_data[156]", "blk*_data[157]", "blk*_data[158]", "blk*_data[159]"]
+reason = "the four top bits of every stream beat are zero"
+
+[[allow]]
 what = "unread_input"
 names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awprot", "s_axil_arprot"]
 reason = "the registers are 32-bit words, so the two low address bits are not decoded, and no register depends on the protection type"
@@ -78,14 +83,6 @@ scheme = "other"
 from = ["rst_n", "reg_rst_n"]
 modes = ["shift"]
 reason = "scan_mode bypasses the synchronizers so that the tester drives both resets directly"
-
-# The tile ties the four top bits of its output beat low, so its timing view gives those pins no
-# arc and the search takes them for an unclocked source.
-[[crossing]]
-scheme = "static"
-from = ["u_tile*.out_data[156]", "u_tile*.out_data[157]", "u_tile*.out_data[158]", "u_tile*.out_data[159]"]
-modes = ["func"]
-reason = "the top four bits of an output beat are tied to zero inside the tile by the interface"
 
 # POWER
 [power]
