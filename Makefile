@@ -11,7 +11,7 @@ include tools/tools.mk
 TILE_RTL := $(shell python3 scripts/design_files.py designs/rast_tile.json)
 TOP_RTL := $(shell python3 scripts/design_files.py design.json)
 KIT_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
-PLACE_SCRIPTS := flow/setup.tcl flow/floorplan.tcl flow/outline_partition.tcl flow/outline_band.tcl flow/scan_swap.tcl \
+PLACE_SCRIPTS := flow/setup.tcl flow/floorplan.tcl flow/outline_partition.tcl flow/outline_band.tcl flow/stream_buffers.tcl flow/scan_swap.tcl \
                  flow/pins.tcl flow/power_grid.tcl flow/power_mesh.tcl flow/place.tcl flow/scan_stitch.tcl flow/abstract.tcl
 HOOKS := $(sort $(wildcard tools/hooks/*.tcl))
 

@@ -472,7 +472,9 @@ at FF) then sets shift mode apart from function, and the shift-mode hold
 repair covers it. ``scan_en`` opens every gate through its test enable.
 
 Each reset is asserted asynchronously and released through a two-flop
-synchronizer (``rast_reset_sync``), which ``scan_mode`` bypasses. Every other
+synchronizer (``rast_reset_sync``), which ``scan_mode`` bypasses through a
+fixed inverter and AO22 cell that synthesis cannot merge into the logic
+behind it. Every other
 register has a synchronous reset. The synchronized core reset is stretched to
 at least 8 cycles and reaches the top's logic and the tiles through the same
 two register stages, so the top and every tile leave reset in the same cycle.
@@ -492,6 +494,9 @@ note (sections Tile floorplan, Top floorplan and Power grid). The main sizes:
 * Tile pins: ``desc_*``, ``cmd_*``, ``clk``, ``rst_n`` and scan on the band
   edge, ``out_*`` on the die edge. The south row is mirrored, so every tile
   turns its band edge to the band.
+* Stream ports: each ``blkN_*`` port has its own buffer, or its own tie cell
+  for the four zero bits of the beat, which the top ties itself, in a strip of
+  five rows between the tile row and the die edge.
 * Top: tiles 2.7 um inside the north and south edges with 4.32 um channels,
   so the die is ``2 x 2.592 + 4 x tile width + 3 x 4.32`` wide and
   ``2 x 2.7 + 2 x tile height + band`` tall.
@@ -546,8 +551,9 @@ Every flop except the reset synchronizers is swapped for its scan twin after
 the floorplan and stitched by location after a first global placement, into
 eight chains of equal length a tile. The top's chain k runs through its own
 segment and then chain k of tiles 0, 1, 2, 3, 7, 6, 5 and 4, with a lockup
-latch in front of each tile. ``scan_en`` reaches every scan enable and every
-clock gate's test enable through a buffer tree.
+latch in front of each tile and a gate that holds the tile's scan input low
+while ``scan_en`` is low, as the RTL ties it. ``scan_en`` reaches every scan
+enable, those gates and every clock gate's test enable through a buffer tree.
 
 Power targets
 -------------
@@ -569,3 +575,19 @@ called for (the register clock root's scan input, from the shift-mode hold
 report of run V6, reviewed as C1 to C3). Coverage at both levels is 100% of
 lines and branches at that commit. A later change to ``rtl/`` needs a reason
 from a report, a review or a failing test, named in its commit.
+
+Changes after the freeze, each from a report of sign-off run S3 of the top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Report
+   * - the reset synchronizer's scan bypass is built from fixed cells
+     - crossings: synthesis had merged the register reset's bypass into the
+       logic behind it, and ``reg_rst_n`` reached 128 register inputs unsynchronized
+   * - the top ties the four zero bits of every beat itself
+     - constrained: the 32 ports came from tile pins without a timing arc
+   * - the tiles' scan inputs and ``scan_out`` are tied in the RTL
+     - equiv and rtl: the tiles' scan inputs differed between the netlists at
+       64 macro pins; the stitched chains now hold them low outside shift

@@ -27,7 +27,11 @@ source [file join $flow_dir scan_swap.tcl]
 
 # TAPS AND END CAPS
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
-  -halo_width_x $macro_halo -halo_width_y $macro_halo
+  -halo_width_x $macro_halo -halo_width_y $tap_halo_y
+
+if {$outline eq "band"} {
+  source [file join $flow_dir stream_buffers.tcl]
+}
 
 # PINS
 source [file join $flow_dir pins.tcl]

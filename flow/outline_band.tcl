@@ -1,6 +1,7 @@
 # OUTLINE
 # Two rows of four tiles lie against the north and south edges with the band between them.
-# Rows are kept in the band alone, so cells, taps and rails stay out of the tile rows.
+# Rows are kept in the band and in the strips between the tiles and the north and south edges,
+# where the stream ports get their buffers, so cells, taps and rails stay out of the tiles.
 set tile [$db findMaster $tile_master]
 set tile_width [expr {double([$tile getWidth]) / $dbu}]
 set tile_height [expr {double([$tile getHeight]) / $dbu}]
@@ -14,9 +15,18 @@ puts [format "outline: tile %.3f x %.3f um, die %.3f x %.3f um, band %.2f um" \
 
 initialize_floorplan -site $site -die_area [list 0 0 $width $height] \
   -core_area [list $core_margin $core_margin [expr {$width - $core_margin}] [expr {$height - $core_margin}]]
+# A strip stops one row short of the tile, so that its last rail stays off the tile's edge.
+set strip_top [expr {$tile_edge_gap - $row_height}]
+set strips [list [list $core_margin $strip_top] [list [expr {$height - $strip_top}] [expr {$height - $core_margin}]]]
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMin] < round($band_low * $dbu) || [$box yMax] > round($band_high * $dbu)} {
+  set keep [expr {[$box yMin] >= round($band_low * $dbu) && [$box yMax] <= round($band_high * $dbu)}]
+  foreach strip $strips {
+    if {[$box yMin] >= round([lindex $strip 0] * $dbu) && [$box yMax] <= round([lindex $strip 1] * $dbu)} {
+      set keep 1
+    }
+  }
+  if {!$keep} {
     odb::dbRow_destroy $row
   }
 }
@@ -145,6 +155,37 @@ set hold_room [expr {$sram_inputs * $hold_buffers_per_input * $buffer_area / ($s
 set hold_room [expr {ceil($hold_room / $site_width) * $site_width}]
 puts [format "sram pin edge: %d inputs, %.2f um kept for hold buffers" $sram_inputs $hold_room]
 
+# The tap step cuts rows beside macros only, so that the strips run up to the tiles. Rows are
+# cut around each SRAM here, two rows beyond its halo, because the SRAM grid's own straps end the
+# cell grid's straps at the halo and a rail there would get no via.
+proc cut_rows_around {x1 y1 x2 y2} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  lassign [lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $dbu)}}] x1 y1 x2 y2
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $y1 || [$box yMin] >= $y2 || [$box xMax] <= $x1 || [$box xMin] >= $x2} {
+      continue
+    }
+    set site [$row getSite]
+    set step [$row getSpacing]
+    set name [$row getName]
+    set orient [$row getOrient]
+    set left [expr {max(0, ($x1 - [$box xMin]) / $step)}]
+    set right_x [expr {[$box xMin] + int(ceil(double($x2 - [$box xMin]) / $step)) * $step}]
+    set right [expr {max(0, ([$box xMax] - $right_x) / $step)}]
+    set xmin [$box xMin]
+    set ymin [$box yMin]
+    odb::dbRow_destroy $row
+    if {$left > 0} {
+      odb::dbRow_create $block ${name}_w $site $xmin $ymin $orient HORIZONTAL $left $step
+    }
+    if {$right > 0} {
+      odb::dbRow_create $block ${name}_e $site $right_x $ymin $orient HORIZONTAL $right $step
+    }
+  }
+}
+
 proc add_blockage {x1 y1 x2 y2 soft} {
   set dbu [[ord::get_db_block] getDefUnits]
   set blockage [odb::dbBlockage_create [ord::get_db_block] [expr {round($x1 * $dbu)}] \
@@ -166,6 +207,9 @@ foreach {pattern orientation gap} $sram_row {
   set east [expr {$x + $sram_width}]
   add_blockage [expr {$x - $macro_halo}] [expr {$sram_y - $macro_halo}] \
     [expr {$east + $macro_halo}] [expr {$sram_y + $sram_height + $macro_halo}] 0
+  set clearance [expr {$macro_halo + 2 * $row_height}]
+  cut_rows_around [expr {$x - $macro_halo}] [expr {$sram_y - $clearance}] \
+    [expr {$east + $macro_halo}] [expr {$sram_y + $sram_height + $clearance}]
   if {$orientation eq "MY"} {
     add_blockage [expr {$east + $macro_halo}] $sram_y [expr {$east + $macro_halo + $hold_room}] \
       [expr {$sram_y + $sram_height}] 1

@@ -37,12 +37,15 @@ if {$outline eq "partition"} {
   set_io_pin_constraint -pin_names [port_names $die_side_pins] -region top:$span
 } else {
   # WEST EDGE
-  # The pins stay within the height of the band rows, clear of the tiles.
+  # The pins stay within the height of the band rows, clear of the tiles and the edge strips.
   set rows_low [$die yMax]
   set rows_high 0
   foreach row [$block getRows] {
-    set rows_low [expr {min($rows_low, [[$row getBBox] yMin])}]
-    set rows_high [expr {max($rows_high, [[$row getBBox] yMax])}]
+    set box [$row getBBox]
+    if {[$box yMin] >= round($tile_edge_gap * $dbu) && [$box yMax] <= [$die yMax] - round($tile_edge_gap * $dbu)} {
+      set rows_low [expr {min($rows_low, [$box yMin])}]
+      set rows_high [expr {max($rows_high, [$box yMax])}]
+    }
   }
   set span "[expr {double($rows_low) / $dbu}]-[expr {double($rows_high) / $dbu}]"
   set_io_pin_constraint -pin_names [port_names $west_pins] -region left:$span

@@ -29,6 +29,20 @@ for {set pair 0} {$pair < $m9_pairs_per_bump} {incr pair} {
   add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing -pitch $bump_pitch \
     -offset $offset -starts_with POWER -extend_to_boundary
 }
+# EDGE STRIPS
+# The rails of the rows between the tiles and the die edge reach the grid through one M6 pair
+# along each strip, which the M7 straps cross.
+set strip_high $core_bottom
+foreach row [$block getRows] {
+  set top [expr {double([[$row getBBox] yMax]) / $dbu}]
+  if {$top <= $tile_edge_gap} {
+    set strip_high [expr {max($strip_high, $top)}]
+  }
+}
+set strip_middle [expr {($core_bottom + $strip_high) / 2}]
+add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing \
+  -pitch [expr {$die_height - 2 * $strip_middle}] \
+  -offset [expr {$strip_middle - $m6_width - $m6_spacing / 2 - $core_bottom}]
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $v6_cut_pitch
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $v8_cut_pitch
@@ -36,8 +50,13 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $v8_cut_pitch
 # MACRO GRIDS
 define_pdn_grid -name tiles -voltage_domains CORE -macro -cells $tile_master
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch $v6_cut_pitch
+# The SRAMs draw about three times the current of the logic around them over their area, so
+# their grid carries its own, denser M5 straps with more cuts to M6 than the cell grid's.
 define_pdn_grid -name srams -voltage_domains CORE -macro -cells $sram_master -halo $macro_halo
+add_pdn_stripe -grid srams -layer M5 -width $sram_m5_width -spacing $m5_spacing -pitch $sram_m5_pitch \
+  -offset [expr {$sram_m5_pitch / 4}]
 add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M6}
 
 # SOURCES
 # Sign-off feeds each bump at points on its own net's M9 straps across the bump, one row at the

@@ -137,6 +137,7 @@ for {set k 0} {$k < $scan_chains} {incr k} {
 # STITCH
 # SDFH has QN alone, so each flop hands its inverted state on. Shift does not care.
 set table [open [file join $results scan_chains.txt] w]
+set partition_enables {}
 puts $table "# chain position element"
 set lockup [expr {$scan_lockup_cell eq "" ? "" : [$db findMaster $scan_lockup_cell]}]
 for {set k 0} {$k < $scan_chains} {incr k} {
@@ -148,20 +149,29 @@ for {set k 0} {$k < $scan_chains} {incr k} {
     lappend order [$inst getName]
   }
 
-  # Partitions follow in the order of the settings, with a lockup latch before each.
+  # Partitions follow in the order of the settings, with a lockup latch before each. A gate on
+  # scan_en then holds the partition's scan input low outside shift, as the RTL ties it.
   foreach index $scan_partition_order {
     set tile [$block findInst [format $tile_instance $index]]
     set input [$tile findITerm "scan_in\[$k\]"]
+    set box [$input getBBox]
     if {$lockup ne ""} {
       set latch [odb::dbInst_create $block $lockup "scan_lockup_${index}_$k"]
       [$latch findITerm D] connect $net
       [$latch findITerm CLK] connect [[$tile findITerm $scan_lockup_clock] getNet]
       set net [odb::dbNet_create $block "scan_lockup_${index}_${k}_q"]
       [$latch findITerm Q] connect $net
-      set box [$input getBBox]
       place_near $latch [list [$box xMin] [$box yMin]]
       lappend order [$latch getName]
     }
+    lassign $scan_input_gate gate_master data_pin enable_pin
+    set gate [odb::dbInst_create $block [$db findMaster $gate_master] "scan_input_gate_${index}_$k"]
+    [$gate findITerm $data_pin] connect $net
+    lappend partition_enables [$gate findITerm $enable_pin]
+    set net [odb::dbNet_create $block "scan_input_gate_${index}_${k}_y"]
+    [lindex [signal_pins $gate OUTPUT] 0] connect $net
+    place_near $gate [list [$box xMin] [$box yMin]]
+    lappend order [$gate getName]
     move_pin $input $net
     set net [output_net [$tile findITerm "scan_out\[$k\]"] "[$tile getName]_scan_out_$k"]
     lappend order "[$tile getName]:$k"
@@ -202,6 +212,7 @@ foreach inst [$block getInsts] {
     lappend loads $pin
   }
 }
+lappend loads {*}$partition_enables
 foreach pin $loads {
   move_pin $pin $enable
 }

@@ -265,7 +265,9 @@ def check_partition_pins(checks, settings, design):
 def check_top_pins(checks, settings, design, masters, tiles, row_height):
     die = design["die"]
     signal = {name: pin for name, pin in design["pins"].items() if not pin["special"]}
-    band = (min(row[1] for row in design["rows"]), max(row[1] for row in design["rows"]) + row_height)
+    gap = number(settings, "tile_edge_gap")
+    rows = [row for row in design["rows"] if gap <= row[1] and row[1] + row_height <= die[3] - gap]
+    band = (min(row[1] for row in rows), max(row[1] for row in rows) + row_height)
     west = matching(signal, words(settings, "west_pins"))
     wrong = [name for name in west if "left" not in edge_of(signal[name]["box"], die)
              or not (band[0] <= signal[name]["box"][1] and signal[name]["box"][3] <= band[1])]
@@ -286,6 +288,37 @@ def check_top_pins(checks, settings, design, masters, tiles, row_height):
     others = sorted(set(signal) - placed)
     checks.report("pins assigned", not others, f"{len(others)} pins outside the edge lists"
                   + (f", such as {others[0]}" if others else ""))
+
+
+# Each stream port meets exactly one cell of its own, a buffer or a tie cell, placed in the strip
+# between its tile and the die edge.
+def check_stream_cells(checks, settings, design, masters, tiles):
+    die = design["die"]
+    gap = number(settings, "tile_edge_gap")
+    own = words(settings, "stream_buffer_cell") + words(settings, "stream_tie_cell")
+    ports = {}
+    for net, terms in design["nets"].items():
+        for component, pin in terms:
+            if component == "PIN":
+                ports[pin] = [term for term in terms if term[0] != "PIN"]
+    columns = int(settings["tile_columns"])
+    for index in sorted(tiles):
+        north = index < columns
+        stream = matching({name: None for name in design["pins"]}, [settings["stream_pins"].replace("%d", str(index))])
+        wrong = []
+        for port in stream:
+            cells = ports.get(port, [])
+            if len(cells) != 1 or cells[0][0] not in design["components"]:
+                wrong.append(port)
+                continue
+            component = design["components"][cells[0][0]]
+            box = instance_box(component, masters)
+            inside = box[1] >= die[3] - gap if north else box[3] <= die[1] + gap
+            if component["master"] not in own or not inside or component["status"] == "UNPLACED":
+                wrong.append(port)
+        checks.report(f"stream cells {index}", stream and not wrong,
+                      f"{len(stream) - len(wrong)} of {len(stream)} ports meet one own buffer or tie cell "
+                      f"in the {'north' if north else 'south'} strip" + (f", first wrong {wrong[0]}" if wrong else ""))
 
 
 def check_tiles(checks, settings, design, masters, tiles):
@@ -385,6 +418,8 @@ def check_scan(checks, settings, design, masters):
 
     buffer_patterns = words(settings, "buffer_cells") + ["INV*"]
     lockup = settings.get("scan_lockup_cell", "")
+    gate = words(settings, "scan_input_gate")
+    gate_master, gate_data = (gate[0], gate[1]) if len(gate) == 3 else ("", "")
     tiles = {}
     if settings.get("tile_master"):
         tiles = {name: c for name, c in components.items() if c["master"] == settings["tile_master"]}
@@ -406,6 +441,8 @@ def check_scan(checks, settings, design, masters):
                     found.append(("flop", inst))
                 elif master == lockup and pin == "D":
                     found.append(("lockup", inst))
+                elif master == gate_master and pin == gate_data and inst.startswith("scan_input_gate"):
+                    found.append(("gate", inst))
                 elif inst in tiles and pin == f"scan_in[{chain}]":
                     found.append(("tile", inst))
                 elif any(fnmatch.fnmatchcase(master, p) for p in buffer_patterns):
@@ -439,6 +476,9 @@ def check_scan(checks, settings, design, masters):
                 net = net_of.get((name, "QN"))
             elif kind == "lockup":
                 net = net_of.get((name, "Q"))
+            elif kind == "gate":
+                outputs = [p for p, d in masters[gate_master]["pins"].items() if d == "OUTPUT"]
+                net = net_of.get((name, outputs[0]))
             else:
                 hops.append(name)
                 net = net_of.get((name, f"scan_out[{chain}]"))
@@ -519,6 +559,7 @@ def main():
         check_tiles(checks, settings, design, masters, tiles)
         check_srams(checks, settings, design, masters)
         check_top_pins(checks, settings, design, masters, tiles, row_height)
+        check_stream_cells(checks, settings, design, masters, tiles)
     check_scan(checks, settings, design, masters)
 
     print(f"{checks.failed} of the checks failed" if checks.failed else "floorplan checks passed")

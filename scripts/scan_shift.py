@@ -62,7 +62,8 @@ def read_chains(path):
 
 # PATH OF EVERY CHAIN
 # Each cell is listed with the SV path of its output and the number of flops up to and
-# including it. Lockup latches pass their input on within the cycle, so they add no flop.
+# including it. Lockup latches and the gates at the partitions' scan inputs pass their input on
+# within the cycle, so they add no flop.
 def chain_cells(chains, cells, tile_chains, tile_cells):
     paths = {}
     for chain, order in chains.items():
@@ -93,7 +94,9 @@ def classify(chain, name, master, flops, path):
         return flops + 1, (flops + 1, f"dut.{path}.QN", name)
     if master.startswith("DLL"):
         return flops, (flops, f"dut.{path}.Q", name)
-    fail(f"chain {chain}: {name} is a {master}, neither a scan flop nor a lockup latch")
+    if master.startswith("AND2"):
+        return flops, (flops, f"dut.{path}.Y", name)
+    fail(f"chain {chain}: {name} is a {master}, neither a scan flop, a lockup latch nor a scan input gate")
 
 
 def write_map(path, paths, lengths):

@@ -32,6 +32,7 @@ set outline_step_x 0.432
 set macro_halo 0
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 40
+set tap_halo_y 0
 set signal_layers M2-M6
 set clock_layers M4-M6
 set max_routing_layer M6

@@ -49,6 +49,9 @@ set hold_buffers_per_input 5
 set hold_buffer_fill 0.6
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 40
+# Rows are cut beside the macros, not above or below them: the band keeps clear of the tiles by
+# its margin and of the SRAMs by their blockages, and the strips' rows run up to the tiles.
+set tap_halo_y 0
 set signal_layers M2-M7
 set clock_layers M4-M7
 set max_routing_layer M7
@@ -61,6 +64,8 @@ set stream_pins blk%d_*
 set stream_valid_pin blk%d_valid
 set tile_valid_pin out_valid
 set pin_edge_inset 2.16
+set stream_buffer_cell BUFx4f_ASAP7_75t_R
+set stream_tie_cell TIELOx1_ASAP7_75t_R
 
 # SCAN
 set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
@@ -70,6 +75,7 @@ set scan_exclude {}
 set scan_partition_order {0 1 2 3 7 6 5 4}
 set scan_lockup_cell DLLx1_ASAP7_75t_R
 set scan_lockup_clock clk
+set scan_input_gate {AND2x2_ASAP7_75t_R A B}
 set scan_gate_cells {ICG*}
 set scan_gate_enable SE
 set tie_cells {TIEHI* TIELO*}
@@ -82,6 +88,8 @@ set rail_width 0.018
 set m5_width 0.12
 set m5_spacing 0.072
 set m5_pitch 5.4
+set sram_m5_width 0.312
+set sram_m5_pitch 2.7
 set m6_width 0.288
 set m6_spacing 0.096
 set m6_pitch 10.8
