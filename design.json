@@ -72,7 +72,7 @@
       "+test=cases",
       "+test=axi",
       "+test=reset_core",
-      "+test=reset_reg",
+      "+test=reset_reg,reset_both",
       "+test=workload",
       "+test=quarter",
       "+test=idle",

@@ -190,5 +190,5 @@ the interface note and the clock RTL, in every mode and reset case.
      - medium
      - the interface note now states the restart after either release, and
        that ``scan_mode`` changes only while both resets are asserted
-     - no testbench run checks the restart after one release yet; listed as
-       open in the README
+     - testbench test ``reset_both`` (in the reset_reg run), which also made
+       the note state the exact edge of the restart

@@ -375,8 +375,12 @@ access offered in the first ``reg_clk`` cycle after the reset ends is taken
 when the ready rises and behaves as any other.
 
 Both resets. Both behaviours apply, and ``reg_clk`` stops while both resets
-are asserted and restarts two ``clk`` edges after either is released. The AXI4-Lite outputs are low throughout,
-so no handshake can complete on the first ``reg_clk`` edge after the release.
+are asserted (it can still rise once on the first ``clk`` edge after the
+assertion). After either is released, the divider's synchronizer releases on
+the second ``clk`` edge, ``reg_phase`` first rises on the third, and the first
+``reg_clk`` rising edge comes with the fourth ``clk`` rising edge. The AXI4-Lite
+outputs are low throughout, so no handshake can complete on the first
+``reg_clk`` edge after the release.
 
 Modes
 -----

@@ -19,6 +19,10 @@ package rhea_rast_tb_pkg;
   localparam logic [11:0] ADDR_SCISSOR_Y = 12'h010;
   localparam logic [11:0] ADDR_STATUS = 12'h014;
 
+  // The divider leaves reset two clk edges after the first reset is released, its toggle
+  // rises on the third, and the clock gate passes the fourth as the first reg_clk edge
+  localparam int REG_CLOCK_RESTART_EDGE = 4;
+
   // Directed cases in tests/cases, each NAME.cfg.hex, NAME.tri.hex and NAME.beats.hex
   localparam int CASE_COUNT = 16;
 
@@ -2369,6 +2373,87 @@ package rhea_rast_tb_pkg;
       run(60);
     endtask
 
+    // Both resets held, with reg_clk stopped. The first falling edge still shows a reg_phase
+    // launched before the resets fell, so the check starts on the second.
+    task both_reset_hold(input int cycles);
+      both_reset_assert();
+      step();
+      repeat (cycles) begin
+        step();
+        if (reg_phase !== 1'b0)
+          fail("reg_phase high while both resets are asserted");
+      end
+    endtask
+
+    // A reg_phase seen high k falling edges after the release puts the first reg_clk edge on
+    // the k-th clk edge after it
+    task reg_clock_restart(input string released);
+      longint release_cycle;
+      release_cycle = cycle;
+      do
+        step();
+      while (reg_phase !== 1'b1 && cycle - release_cycle < 8);
+      if (reg_phase !== 1'b1)
+        fail($sformatf("reg_clk still stopped 8 clk edges after the release of %s", released));
+      else if (cycle - release_cycle != REG_CLOCK_RESTART_EDGE)
+        fail($sformatf("reg_clk restarted on clk edge %0d after the release of %s, expected %0d",
+                       cycle - release_cycle, released, REG_CLOCK_RESTART_EDGE));
+      else
+        $display("reg_clk restarted on clk edge %0d after the release of %s", REG_CLOCK_RESTART_EDGE, released);
+      both_quiet = 0;
+    endtask
+
+    // Write and read back a register, then a short stream of triangles
+    task both_reset_traffic(input logic [31:0] sample_pos);
+      logic [31:0] value;
+      axi_write(ADDR_SAMPLE_POS, sample_pos);
+      axi_read(ADDR_SAMPLE_POS, value);
+      if (value != sample_pos)
+        fail($sformatf("SAMPLE_POS read %h after both resets, written %h", value, sample_pos));
+      ready_random();
+      for (int i = 0; i < 8; i++)
+        feed_push(tri_random());
+      drain(20000);
+      final_check();
+    endtask
+
+    task test_reset_both();
+      logic [31:0] value;
+      configure(32'h1, 32'h0000_00AA, RESET_SCISSOR, RESET_SCISSOR);
+
+      // rst_n released first, while the AXI outputs stay low in the register reset
+      both_reset_hold(8);
+      core_reset_release();
+      reg_clock_restart("rst_n");
+      wait_tri_ready(40);
+      run(16);
+      rd_addr = ADDR_CONTROL;
+      rd_done = 0;
+      rd_request = 1;
+      reg_reset_release(1);
+      axi_read_wait(40);
+      both_reset_traffic(32'h1B2C_3D4E);
+
+      // reg_rst_n released first, with a read offered at once. The ready timing of a register
+      // reset alone applies, counted in reg_clk edges from the restart.
+      both_reset_hold(8);
+      rd_addr = ADDR_SCISSOR_X;
+      rd_done = 0;
+      rd_request = 1;
+      reg_reset_release(1);
+      reg_release_watch = 1;
+      both_release_watch = 1;
+      reg_clock_restart("reg_rst_n");
+      axi_read_wait(40);
+      expect_status(3'b100, "with rst_n still asserted");
+      axi_write(ADDR_SCISSOR_Y, {16'd4000, 16'd8});
+      axi_read(ADDR_SCISSOR_Y, value);
+      core_reset_release();
+      wait_tri_ready(40);
+      both_reset_traffic(32'h5A3C_9617);
+      check_registers();
+    endtask
+
     task print_busy(input string name);
       string line;
       string valid_line;
@@ -2567,6 +2652,8 @@ package rhea_rast_tb_pkg;
     task main();
       int seed;
       real period;
+      string names [$];
+      int first;
 
       // Every bench variable is set here because gate-level runs start them random
       period = 0.943;
@@ -2675,19 +2762,29 @@ package rhea_rast_tb_pkg;
       $display("test %s msaa %0d seed %0d period %0.3f ns", test_name, msaa_arg, seed, period);
       power_on();
 
-      case (test_name)
-        "random": test_random(msaa_arg);
-        "cases": test_cases();
-        "axi": test_axi();
-        "reset_core": test_reset_core();
-        "reset_reg": test_reset_reg();
-        "workload": test_workload();
-        "quarter": test_quarter();
-        "idle": test_idle();
-        "throughput": test_throughput();
-        "latency": test_latency();
-        default: fail($sformatf("unknown test %s", test_name));
-      endcase
+      // Tests named together, separated by commas, run one after the other
+      first = 0;
+      for (int i = 0; i <= test_name.len(); i++)
+        if (i == test_name.len() || test_name[i] == ",") begin
+          names.push_back(test_name.substr(first, i - 1));
+          first = i + 1;
+        end
+
+      foreach (names[i])
+        case (names[i])
+          "random": test_random(msaa_arg);
+          "cases": test_cases();
+          "axi": test_axi();
+          "reset_core": test_reset_core();
+          "reset_reg": test_reset_reg();
+          "reset_both": test_reset_both();
+          "workload": test_workload();
+          "quarter": test_quarter();
+          "idle": test_idle();
+          "throughput": test_throughput();
+          "latency": test_latency();
+          default: fail($sformatf("unknown test %s", names[i]));
+        endcase
 
       run(10);
       final_check();

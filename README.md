@@ -146,8 +146,6 @@ Open (each sign-off item and each missed target has a row in
   reading against its 1.6% share, at the primitive buffer SRAMs' pins in the
   middle of the band. The project's own solver reads 1.60% there, and its sum
   at each tile placement stays under 1.2% of the 3% limit.
-- No testbench run checks that `reg_clk` restarts two `clk` edges after either
-  reset is released while the other stays asserted (review case C3).
 - Both levels are far above the requirements' cell estimate: 472,459 cells in
   the routed block against about 234,000 (tile 48,504 against 27,000, top
   84,435 against 17,500). Both stay within their synthesized size bars.
