@@ -87,14 +87,16 @@ foreach tile_inst [get_cells -filter "ref_name == $tile_master"] {
     }
 
     # Constant bits, which synthesis drives from one shared tie cell through a buffer each, get
-    # a tie cell of their own beside the tile's middle.
+    # a tie cell of their own beside the tile's middle. Every port keeps its own net, which
+    # carries its name in the netlist.
     if {$driver ne "" && [tied_output $driver]} {
       set tie [odb::dbInst_create $block [$db findMaster $stream_tie_cell] "stream_tie_[$bterm getName]"]
-      $bterm disconnect
-      set tie_net [odb::dbNet_create $block "stream_tie_net_[$bterm getName]"]
-      $bterm connect $tie_net
-      [signal_pin $tie OUTPUT] connect $tie_net
-      drop_if_unloaded $net
+      set old [$driver getInst]
+      $driver disconnect
+      [signal_pin $tie OUTPUT] connect $net
+      set input [[signal_pin $old INPUT] getNet]
+      odb::dbInst_destroy $old
+      drop_if_unloaded $input
       strip_item $tie $tile_middle [expr {$index < $tile_columns}]
       incr stream_ties
       continue
@@ -122,14 +124,16 @@ foreach tile_inst [get_cells -filter "ref_name == $tile_master"] {
       }
       $input connect $net
       $output connect $inner
+      $net setDoNotTouch 1
+      $inner setDoNotTouch 1
     } else {
-      $bterm disconnect
-      $bterm connect $inner
-      $input connect $net
-      $output connect $inner
+      $driver disconnect
+      $driver connect $inner
+      $input connect $inner
+      $output connect $net
+      $net setDoNotTouch 1
+      $inner setDoNotTouch $at_pin
     }
-    $net setDoNotTouch $at_pin
-    $inner setDoNotTouch 1
     strip_item $buffer $x [expr {$index < $tile_columns}]
   }
 }
