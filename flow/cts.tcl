@@ -40,27 +40,50 @@ foreach net [$block getNets] {
 puts "direct port nets: $direct"
 
 # PORT BUFFERS
-# Every input that switches meets a buffer first. Clock ports get their tree instead.
+# Every port that switches meets a buffer or an inverter: an input before any load, an output as
+# its driver. Clock ports get their tree instead, and constant outputs keep their tie. Buffers at
+# ports are kept from the repairs, which took some of them out again in the first runs.
 set clock_ports {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
     lappend clock_ports [get_full_name $source]
   }
 }
+
+proc port_cells {bterm} {
+  set cells {}
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$bterm getIoType] eq "INPUT" || [$iterm isOutputSignal]} {
+      lappend cells [$iterm getInst]
+    }
+  }
+  return $cells
+}
+
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
-  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net isDoNotTouch] || [$bterm getName] in $clock_ports} {
+  if {$net eq "NULL" || [$net isDoNotTouch] || [$bterm getName] in $clock_ports || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set cells [port_cells $bterm]
+  if {[llength $cells] == 0 || [matches_any [[[lindex $cells 0] getMaster] getName] $tie_cells]} {
     continue
   }
   set bare 0
-  foreach iterm [$net getITerms] {
-    if {![matches_any [[[$iterm getInst] getMaster] getName] $buffer_cells]} {
+  foreach cell $cells {
+    if {![matches_any [[$cell getMaster] getName] $port_cells]} {
       set bare 1
     }
   }
   if {$bare} {
     insert_buffer -buffer_cell $port_buffer_cell -net [$net getName] -buffer_name port_buffer -net_name port_net
     puts "port buffer: [$bterm getName]"
+    set cells [port_cells $bterm]
+  }
+  foreach cell $cells {
+    if {[matches_any [[$cell getMaster] getName] $buffer_cells]} {
+      set_dont_touch [get_cells [$cell getName]]
+    }
   }
 }
 
