@@ -65,13 +65,3 @@ set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 # because synthesis would otherwise time the scan bypass, which case analysis closes here.
 set_max_delay 943 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}] -to [get_cells {u_clocks.u_*_sync.stage*}]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
-
-# SCAN HOPS
-# A lockup latch feeds only a tile's scan_in, which reaches only scan inputs of flops whose
-# enable is held at 0 here. The equivalence check of each level, run with scan_en at 0, proves
-# that no register or output then depends on scan_in, so the half-cycle hops are timed in shift
-# mode alone. The latches exist from placement on, so synthesis sees none.
-set lockups [get_pins -quiet scan_lockup_*/Q]
-if {[llength $lockups] > 0} {
-  set_false_path -through $lockups
-}

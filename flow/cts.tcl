@@ -173,6 +173,27 @@ foreach {iterm leader} $followers {
   puts "clock pin: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [[$leader getNet] getName]"
 }
 
+# LEAF DRIVE
+# A tree buffer whose output slews past the target at the slow corner takes the next size in
+# the list. Leaves of the smallest buffer with 14 flops reached 65 ps at TT once routed, over the
+# 60 ps that sign-off allows for clock pins.
+if {[info exists clock_slew_target]} {
+  estimate_parasitics -placement
+  set resized 0
+  foreach inst [$block getInsts] {
+    set size [lsearch -exact $cts_buffers [[$inst getMaster] getName]]
+    if {$size < 0 || $size == [llength $cts_buffers] - 1} {
+      continue
+    }
+    set output [[$inst getFirstOutput] getMTerm]
+    if {[get_property [get_pins [$inst getName]/[$output getName]] slew_max] > $clock_slew_target} {
+      $inst swapMaster [[ord::get_db] findMaster [lindex $cts_buffers [expr {$size + 1}]]]
+      incr resized
+    }
+  }
+  puts "clock buffers sized up for slew: $resized"
+}
+
 # PORT BUDGETS
 # The port delays count from the tree's mean arrival, so the constraints are read again now
 # that the tree stands.

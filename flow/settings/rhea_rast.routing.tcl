@@ -9,6 +9,7 @@ set cts_root_buffer BUFx12f_ASAP7_75t_SL
 set cts_buffers {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set cts_cluster_size 20
 set cts_cluster_diameter 30
+set clock_slew_target 70
 set detached_clock_masters {fakeram7_64x256}
 set detached_clock_pin clk
 # In scan mode the register root passes the core clock, taken where the divider gate takes it.
