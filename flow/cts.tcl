@@ -87,6 +87,15 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# KEPT CELLS
+# The functional constraints hold scan_en by case analysis, so the repairs see no slew on its tree
+# and sized its buffers down (a BUFx2 left with 37 enables slewed at 327 ps against 320 ps).
+if {[info exists kept_cells]} {
+  foreach pattern $kept_cells {
+    set_dont_touch [get_cells $pattern]
+  }
+}
+
 # MACRO CLOCK PINS
 # The tree builder would give the SRAMs a macro tree of their own, clocked well before the flops
 # around them. Their clock pins are taken off the net now and joined to the nearest leaf of the

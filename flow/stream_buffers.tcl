@@ -65,6 +65,12 @@ proc drop_if_unloaded {net} {
   }
 }
 
+# A name that ends in a bus index reads as a bus bit to the timer and its parasitics reader, so the
+# new cells and nets take the port's name with the index after an underscore.
+proc plain_name {bterm} {
+  string map {[ _ ] {}} [$bterm getName]
+}
+
 proc strip_item {inst x north} {
   global stream_cells
   lappend stream_cells [list $inst $x $north]
@@ -90,7 +96,7 @@ foreach tile_inst [get_cells -filter "ref_name == $tile_master"] {
     # a tie cell of their own beside the tile's middle. Every port keeps its own net, which
     # carries its name in the netlist.
     if {$driver ne "" && [tied_output $driver]} {
-      set tie [odb::dbInst_create $block [$db findMaster $stream_tie_cell] "stream_tie_[$bterm getName]"]
+      set tie [odb::dbInst_create $block [$db findMaster $stream_tie_cell] "stream_tie_[plain_name $bterm]"]
       set old [$driver getInst]
       $driver disconnect
       [signal_pin $tie OUTPUT] connect $net
@@ -113,8 +119,8 @@ foreach tile_inst [get_cells -filter "ref_name == $tile_master"] {
     } else {
       error "stream port [$bterm getName] is neither wired to one tile pin, nor tied, nor placed"
     }
-    set buffer [odb::dbInst_create $block [$db findMaster $stream_buffer_cell] "stream_buffer_[$bterm getName]"]
-    set inner [odb::dbNet_create $block "stream_net_[$bterm getName]"]
+    set buffer [odb::dbInst_create $block [$db findMaster $stream_buffer_cell] "stream_buffer_[plain_name $bterm]"]
+    set inner [odb::dbNet_create $block "stream_net_[plain_name $bterm]"]
     set input [signal_pin $buffer INPUT]
     set output [signal_pin $buffer OUTPUT]
     if {[$bterm getIoType] eq "INPUT"} {
