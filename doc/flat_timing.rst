@@ -117,8 +117,20 @@ only when the check fails and names the expected reason.
 Results
 -------
 
-Sign-off run S3 is the result of record. On the netlists and SPEF that S3
-exported, every session passed: func SS setup +29.98 ps and hold +24.60 ps,
+Sign-off run S4 is the result of record. On the netlists and SPEF that S4
+exported, every session passed: func SS setup 0.00 ps and hold +41.76 ps,
+func FF setup +161.64 ps and hold +10.51 ps, shift SS setup +2,242 ps and hold
++41.76 ps, shift FF setup +2,563 ps and hold +12.06 ps. The five worst func SS
+setup endpoints of ``clk`` are the D pins of lockup latches, where the timer
+lets a transparent latch borrow time, so their slack reads zero; the report
+lists no other endpoint of that clock.
+The clock check gave 590.56 ps for the latest core flop (limit 595), 550.97 ps
+for the latest register-clock flop (limit 714) and 76.18 ps of skew over 94,492
+flops (limit 100), with the tiles' clock pins at 297.8 to 306.7 ps. The SRAM
+clock pins arrive at 179.9 to 557.6 ps, because ``u_pb_ram1`` joined a trunk
+net of the tree.
+
+On the netlists and SPEF of run S3 every session passed as well: func SS setup +29.98 ps and hold +24.60 ps,
 func FF setup +235.83 ps and hold +0.82 ps, shift SS setup +2,411 ps and hold
 +32.25 ps, shift FF setup +2,655 ps and hold +0.79 ps. The clock check gave
 578.52 ps for the latest core flop (limit 595), 533.06 ps for the latest

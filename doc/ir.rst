@@ -142,10 +142,24 @@ already in the folder again without running the router, which
 ``make ir-tiles-fail`` uses with a limit below the figure to show the check
 failing.
 
-Sign-off run S3
+Sign-off run S4
 ---------------
 
 This is the result of record. Both levels are the routed layouts that their
+S4 runs exported, each with its run's power at 1.25 times the workload's. The
+top's part at the tile pins is 0.39% to 0.59%, the tile's own worst is 0.47%
+on VDD and 0.53% on VSS, and the worst sum at any tile placement is 1.11%
+(``u_tile3``, VSS), within the 3% limit. The top's own worst pin is a clock
+buffer at 1.55% (VDD). With the SRAM grid's own M5 straps the SRAMs are no
+longer the worst points here. The sign-off command reads the top at 1.78%
+(VDD) and 1.93% (VSS) at ``u_pb_ram0``, against the top's 1.6% share. Its
+voltage file lists each SRAM as one node on M1 at the macro's centre. We have
+not looked further into the difference between the two readings.
+
+Sign-off run S3
+---------------
+
+Both levels are the routed layouts that their
 S3 runs exported, each with its run's power at 1.25 times the workload's.
 The top's part at the tile pins is 0.39% to 0.59%, the tile's own worst is
 0.46% on VDD and 0.53% on VSS, and the worst sum at any tile placement is

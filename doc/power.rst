@@ -141,14 +141,47 @@ pin activity and 91 s in the timer.
 Results
 -------
 
-Sign-off run S3 is the result of record. On the final netlists that S3
+Sign-off run S4 is the result of record. On the final netlists that S4
 exported, with its SS parasitics of each level, the standard cells drew
+13.906 mW idle, 63.155 mW at quarter load and 107.652 mW at full load (top
+8.386, 29.636 and 23.432 mW), so idle is 12.92% of full load (limit 15%) and
+quarter load 58.67% (limit 45%, missed). The SRAM estimate adds the same
+1.200, 6.770 and 6.372 mW as in S3. Every SRAM enable was low on every idle
+cycle, the busy fractions were those of S3, every pin was annotated, and 900
+drivers had no parasitics (434 in S3); we have not looked at which.
+
+On the S3 netlists the standard cells drew
 13.631 mW idle, 61.862 mW at quarter load and 106.597 mW at full load (top
 8.258, 28.661 and 22.646 mW), so idle is 12.79% of full load (limit 15%) and
 quarter load 58.03% (limit 45%, missed). The SRAM estimate adds 1.200, 6.770
 and 6.372 mW. Every SRAM enable was low on every idle cycle. Tiles 0 and 1 were
 busy 1.000 of the quarter-load window, and every tile 0.998 to 1.000 of the
 full-load window. Every pin was annotated, and 434 drivers had no parasitics.
+
+What limits the quarter-load ratio
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The S3 figures split by level show that the miss does not come from the top
+alone. The two busy tiles drew 14.29 and 14.21 mW at quarter load, where a
+tile drew 10.37 to 10.60 mW at full load, and the six idle tiles 0.67 to
+1.00 mW. The top's cells drew 8.26 mW idle, 28.66 mW at quarter load and
+22.65 mW at full load. If the top drew only its idle power under both loads,
+quarter load would still be (8.26 + 33.21) / (8.26 + 83.95) = 44.97% of full
+load, right at the limit. Two things set this:
+
+* At 32 lanes a tile at full load is bound by its lanes. Each block of a large
+  triangle needs up to eight lane cycles for four beats, so the tiles' output
+  valid is 0.75 and their power stays near 10.5 mW. At quarter load each block
+  is a triangle of its own with few covered quarters, so the busy tiles emit a
+  beat in 98.5% of the cycles and pass a descriptor and an origin computation
+  (three exact edge products) for every block, twice the rate of full load.
+* The top accepts a triangle every 4 cycles at quarter load, and one every
+  4.9 cycles at full load, where the busy tiles hold the input back.
+
+Meeting 45% would need a cheaper origin stage and descriptor path per block in
+the tile as well as less power per triangle in the top. With 64 lanes, the
+plan's count, the tiles at full load would do twice the work per cycle, and the
+ratio would fall. We have not tried either change.
 
 The runs below came before S3.
 

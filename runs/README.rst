@@ -289,6 +289,16 @@ placement stage. Cells are synthesized cells; area is the die.
      - 0
      - 38,974, 142.992 x 95.310
      - ``first_signoff``
+   * - R6
+     - tile, buffers at ports kept from repairs (``8aabfe2``)
+     - GDS; sign-off S4
+     - +17.4
+     - 0
+     - +12.1
+     - 0
+     - 0
+     - 38,974, 142.992 x 95.310
+     - ``second_signoff``
    * - V1
      - top, first tree
      - clock tree
@@ -379,10 +389,71 @@ placement stage. Cells are synthesized cells; area is the die.
      - 0
      - 47,715, 590.112 x 278.100
      - ``first_signoff``
+   * - V12
+     - top, stream port buffers in edge strips, SRAM straps, scan input gates, RTL fixes of S3 (``3871857``)
+     - GDS; quick sign-off, structure failed
+     - not read
+     - not read
+     - not read
+     - 27
+     - not run
+     - 48,703, 590.112 x 278.100
+     - ``second_signoff``
+   * - V13
+     - top, each port keeps its own net (``57b3f90``)
+     - GDS; quick sign-off
+     - 0.0
+     - 0
+     - +15.0
+     - not read
+     - not run
+     - 48,703
+     - ``second_signoff``
+   * - V14
+     - top, every switching port buffered, port buffers kept from repairs (``8aabfe2``)
+     - GDS; router's reading only
+     - 0.0 (router)
+     - 0 (router)
+     - +7.4 (router)
+     - not read
+     - not run
+     - 48,703
+     - ``second_signoff``
+   * - V15
+     - top, clock leaves sized for slew, no false path through the lockup latches (``20c429f``)
+     - GDS; a whole sign-off run, stopped after 40 minutes
+     - met, figure not kept
+     - 0
+     - met, figure not kept
+     - 15
+     - not run
+     - 48,610, 590.112 x 278.100
+     - ``second_signoff``
+   * - V16
+     - top, stream cells named without a trailing bus index (``fff9032`` less the kept cells)
+     - GDS; router's reading only
+     - 0.0 (router)
+     - 0 (router)
+     - +10.4 (router)
+     - not read
+     - not run
+     - 48,610
+     - ``second_signoff``
+   * - V17
+     - top, scan-enable buffers kept from repairs (``fff9032``)
+     - GDS; sign-off S4
+     - 0.0
+     - 0
+     - +13.0
+     - not read
+     - 0
+     - 48,610, 590.112 x 278.100
+     - ``second_signoff``
 
 From R1 on, slack is the sign-off command's (setup at SS, hold at FF, every mode and corner)
 unless marked as the router's own reading, and DRC is the sign-off deck's count. Runs R1 to
-R5 and V1 to V11 used 8 threads.
+R6, V1 to V15 and V17 used 8 threads, and V16 used 6. The slack of V13 and V15 is the sign-off
+command's from runs of some checks only (record ``second_signoff``).
 
 The CI runs of the landing, with short excerpts of the sign-off command's
 reports, are in ``landing_checks``.
