@@ -22,23 +22,6 @@ foreach {pattern master} $root_gate_sizes {
   }
 }
 
-# DIRECT PORT NETS
-# A net from one partition pin straight to one port crosses no rows, so a repair buffer on it
-# would land in the band and double its wire. Repairs leave these nets alone. A port net with
-# other loads, such as scan_en, is repaired as usual.
-set direct 0
-foreach net [$block getNets] {
-  set iterms [$net getITerms]
-  if {[llength [$net getBTerms]] != 1 || [llength $iterms] != 1 || [$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  if {[[[[lindex $iterms 0] getInst] getMaster] getName] in $partitions} {
-    $net setDoNotTouch 1
-    incr direct
-  }
-}
-puts "direct port nets: $direct"
-
 # PORT BUFFERS
 # Every port that switches meets a buffer or an inverter: an input before any load, an output as
 # its driver. Clock ports get their tree instead, and constant outputs keep their tie. Buffers at
@@ -71,7 +54,7 @@ foreach bterm [$block getBTerms] {
   }
   set bare 0
   foreach cell $cells {
-    if {![matches_any [[$cell getMaster] getName] $port_cells]} {
+    if {![matches_any [[$cell getMaster] getName] $port_driver_cells]} {
       set bare 1
     }
   }

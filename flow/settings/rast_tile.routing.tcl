@@ -10,7 +10,7 @@ set cts_cluster_diameter 30
 set detached_clock_masters {}
 set detached_clock_pin clk
 set clock_pin_followers {}
-set port_cells {BUF* HB* INV*}
+set port_driver_cells {BUF* HB* INV*}
 set port_buffer_cell BUFx4f_ASAP7_75t_R
 
 # GLOBAL ROUTE

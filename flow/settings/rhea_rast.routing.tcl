@@ -14,7 +14,7 @@ set detached_clock_masters {fakeram7_64x256}
 set detached_clock_pin clk
 # In scan mode the register root passes the core clock, taken where the divider gate takes it.
 set clock_pin_followers {u_clocks.u_reg_root.u_cell A1 u_clocks.u_divider_gate.u_cell CLK}
-set port_cells {BUF* HB* INV*}
+set port_driver_cells {BUF* HB* INV*}
 set kept_cells {scan_enable_buffer_*}
 set port_buffer_cell BUFx4f_ASAP7_75t_R
 

@@ -20,8 +20,9 @@ whole sign-off run (`SIGNOFF PASS rast_tile`, run S4). The top's whole run S4
 passes every check but two: IR drop (1.78% and 1.93% against the top's 1.6%
 share) and placement legality, which the sign-off command cannot judge on this
 floorplan (its detailed placer stops on the rows of the edge strips; the
-router's own check stands in and passes). Quarter-load power misses its
-target. Each is listed below and in `signoff/pending`. The RTL was frozen at
+router's own check stands in and passes). Five further checks failed in S4
+only on pending rows left from S3 under which nothing failed any more; those
+rows are removed. Quarter-load power misses its target. Each is listed below and in `signoff/pending`. The RTL was frozen at
 commit `185bee6`; three changes after the freeze, each from a report of run S3,
 are listed in `doc/plan.rst` (RTL freeze).
 
