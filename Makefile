@@ -482,10 +482,13 @@ check:
 OWN_CHECKS := floorplan-tile floorplan-top eq-tile xcheck xcheck-netlist netlist-shares power-ratios ir-tiles \
               flat-timing clock-insertion scan-shift
 
+# SIGNOFF_ARGS=--release applies the release bars to both runs.
+SIGNOFF_ARGS ?=
+
 signoff: views-tile final-top power-sources
 	@failed=0; \
-	signoff run -j $(JOBS) signoff/rast_tile.toml || failed=1; \
-	signoff run -j $(JOBS) signoff/rhea_rast.toml || failed=1; \
+	signoff run -j $(JOBS) $(SIGNOFF_ARGS) signoff/rast_tile.toml || failed=1; \
+	signoff run -j $(JOBS) $(SIGNOFF_ARGS) signoff/rhea_rast.toml || failed=1; \
 	for step in $(OWN_CHECKS); do \
 	  echo "== $$step"; $(MAKE) --no-print-directory $$step || { failed=1; echo "FAILED $$step"; }; \
 	done; \
