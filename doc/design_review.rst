@@ -101,13 +101,15 @@ First review
        before the core flops
      - medium
      - the register clock tree is delayed to arrive with the core flops
-     - flat skew report over both clocks (not yet run)
+     - ``make clock-insertion``: ``reg_clk`` flops at 502.2 to 511.1 ps, core
+       flops at 483.4 to 565.7 ps, skew 82.3 ps over both (release run)
    * - R14. Power straps at the bump pitch leave M7 spans whose drop is the
        whole top share
      - medium
      - strap pitches and widths derived from the current density, M8 straps
        well inside the bump pitch, M7 over tiles for power only
-     - the top's IR run with bump sources (not yet run)
+     - the top's sign-off ``ir`` with the bumps as sources: 1.46% VDD and
+       1.43% VSS against the top's 1.6% (release run, after R16)
 
 Second review
 -------------

@@ -8,19 +8,21 @@ between the two tile rows. These notes give what the chip team needs to place,
 clock, constrain, power and test it. The behaviour at the ports is in the
 interface note, which these notes do not repeat.
 
-Every figure names the run that made it. Layout figures come from sign-off run
-S5, which judged tile layout R6 (the same DEF as in run S4) and top layout V25
-(run record Closure of the first full pass). The hand-off views below were
-last built and checked on the layouts of run S4, tile R6 and top V17 (run
-record Second whole sign-off runs), and have not yet been built from V25.
+Every figure names the run that made it. This is release 1.0, commit
+``7f9f34e``. Its release run, from a clean clone, rebuilt both levels, signed
+both off (``SIGNOFF PASS rast_tile`` and ``SIGNOFF PASS rhea_rast`` with the
+release bars), ran the project's checks and built the hand-off views (run
+record Release 1.0). Its layouts are byte-equal to tile layout R6 and top
+layout V25, which sign-off run S5 judged first (run record Closure of the
+first full pass), so the figures below marked S5 are the release run's too.
 
 Views
 -----
 
 ``make handoff`` writes the views of both levels into ``build/handoff``, one
 folder a level, and checks each of them by reading it back with a tool that
-would use it. The views are never committed. Its last run, with the figures
-and checks of this section, was on the S4 layouts at commit ``9cb203a``.
+would use it. The views are never committed. The figures and checks of this
+section are from the release run at commit ``7f9f34e``.
 
 .. list-table::
    :header-rows: 1
@@ -71,7 +73,7 @@ One group of paths reads differently. In shift mode the resets have a maximum
 delay to the outputs that ignores clock latency, and the signed-off constraints
 then count the output budget without its reference register's arrival, which a
 plain number cannot repeat. The hand-off reading of that group is optimistic by
-the arrival (318 ps at FF to 521 ps at SS on the S4 layouts, with 2,248 ps of
+the arrival (301 ps at FF to 485 ps at SS in the release run, with 2,252 ps of
 slack left in the signed-off reading at SS), so the check prints its gap and
 does not judge it.
 
@@ -80,8 +82,8 @@ What ``make handoff`` checks:
 * The timer (OpenSTA) times each level at each mode and corner twice, once with
   the signed-off constraints and the layout's own files and once with the
   hand-off netlist, SPEF, tile model and stand-alone SDC. The worst slack of
-  each clock's paths from and to the ports must agree within 0.5 ps (on the S4
-  layouts every pair agrees within 0.01 ps).
+  each clock's paths from and to the ports must agree within 0.5 ps (in the release
+  run every pair agrees within 0.001 ps).
 * The router links each level's LEF and Liberty at each corner into a netlist
   with one instance of the block, and every port must have a pin, the supply
   pins must be VDD and VSS, and paths into and out of the model must be timed.
@@ -92,11 +94,10 @@ What ``make handoff`` checks:
   equal the tile's own GDS.
 * The manifest lists every expected view and fails on an empty one.
 
-At commit ``9cb203a``, on the S4 layouts with ``THREADS=3``, ``make handoff``
-took 26 minutes on a shared machine (load about 16 on 15 cores), 24 of them in
-the hand-off steps after the top's views, and wrote 32 files (698 MB). Every
-check passed. ``make handoff-fault`` shows each check failing on a bad copy of
-its input, and did so after that run.
+In the release run, with ``THREADS=3`` beside the tile's sign-off run,
+``make handoff`` took 16 minutes and wrote 32 files (699 MB). Every check
+passed. ``make handoff-fault`` shows each check failing on a bad copy of its
+input, and did so on the release run's views.
 
 In shift mode OpenSTA passes no clock edge through a clock gate whose test enable
 is held high, so neither reading of the timing check times the registers behind
@@ -559,19 +560,10 @@ These figures are estimates:
   depends on the triangles' data as much as on the design (power note, What
   the quarter-load ratio rests on).
 
-Open items, each with its figure:
+Nothing is open against a target. Listed weaknesses, each with its figure:
 
-* The tile's sign-off run S5 failed only its record check, because its power
-  moved from 9.51 mW to 14.07 mW with the new workload. With the recorded
-  figure renewed, its run S6 gave ``SIGNOFF PASS rast_tile``.
-* The top's sign-off run S5 ends in ``SIGNOFF FAIL rhea_rast`` on one check
-  alone, ``levels``, because the tile's report of S5 says FAIL. The other 28
-  checks passed, ``ir`` and placement legality among them. The levels check
-  alone passed after S6, and no whole run of the top has followed.
 * The block has 476,232 routed cells against the requirement's estimate of
   about 234,000 (S5), within its synthesized size bars.
 * Setup, the walker's load stage and the tile's origin stage each carry their
   own Booth multiplier code, where one set of modules would serve all three.
 * Latency is 38 of the 40 cycles allowed (testbench latency run).
-* ``make signoff`` has not run end to end from a clean checkout.
-* The hand-off views and ``make handoff`` have not been run on the S5 layouts.

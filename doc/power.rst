@@ -129,19 +129,31 @@ failed as they must.
 Results
 -------
 
-Sign-off run S5 is the result of record: the final netlists that S5 exported
-(top sha256 ``d61e7b934dfd``, tile ``cc53318afc43``) with S5's SS parasitics
-of both levels, at commit ``47f711f`` (``make power-ratios``, 417 s).
+The release run of commit ``7f9f34e`` is the result of record: ``make
+power-ratios`` inside its ``make signoff`` (325 s), on the final netlists that
+its sign-off runs exported (top sha256 ``d61e7b934dfd``, tile
+``cc53318afc43``) with their SS parasitics. These are the netlists of sign-off
+run S5 too, and the same call at commit ``47f711f`` on S5's files gave every
+figure below to the last digit.
 
-.. table:: Power at SS, S5 netlists (mW)
+.. table:: Power at SS, release netlists (mW)
 
-   =======  =========  ===========  ==============  =============
-   Load     Top cells  Eight tiles  Standard cells  SRAM estimate
-   =======  =========  ===========  ==============  =============
-   idle         8.568        5.520          14.088          1.200
-   quarter     29.939       33.518          63.457          6.770
-   full        36.224      125.176         161.400          6.776
-   =======  =========  ===========  ==============  =============
+   =======  =========  ===========  ==============  =============  =======
+   Load     Top cells  Eight tiles  Standard cells  SRAM estimate    Total
+   =======  =========  ===========  ==============  =============  =======
+   idle         8.568        5.520          14.088          1.200   15.288
+   quarter     29.939       33.518          63.457          6.770   70.227
+   full        36.224      125.176         161.400          6.776  168.176
+   =======  =========  ===========  ==============  =============  =======
+
+.. table:: Power of each tile at SS, release netlists (mW)
+
+   =======  ======  ======  ======  ======  ======  ======  ======  ======
+   Load     tile 0  tile 1  tile 2  tile 3  tile 4  tile 5  tile 6  tile 7
+   =======  ======  ======  ======  ======  ======  ======  ======  ======
+   quarter  14.372  14.293   0.691   0.689   1.048   1.047   0.689   0.689
+   full     15.535  15.602  15.598  15.646  15.660  15.693  15.721  15.721
+   =======  ======  ======  ======  ======  ======  ======  ======  ======
 
 Idle draws 8.73% of full-load standard-cell power (limit 15%) and quarter load
 39.32% (limit 45%), or 9.09% and 41.76% with the SRAM estimate. The lowest
@@ -150,7 +162,7 @@ full-load tile drew 108.1% of the busiest quarter-load tile (15.54 to
 quarter load). The windows were cycles 77 to 3062, 28 to 2428 and 328 to
 3328. Tiles 0 and 1 were busy 1.000 of the quarter-load window and every tile
 1.000 of the full-load window. Every SRAM enable was low and known on every
-idle cycle, and every pin was annotated. ``make power-ratios-fault`` on these
+idle cycle, and every pin was annotated. ``make power-ratios-fault`` on the release
 results failed all four checks (idle 10.0%, quarter load 44.8%, the stuck
 enable of ``u_pb_ram1``, and ``u_tile0`` at 13.445 mW under the flat wedge).
 

@@ -291,7 +291,7 @@ placement stage. Cells are synthesized cells; area is the die.
      - ``first_signoff``
    * - R6
      - tile, buffers at ports kept from repairs (``8aabfe2``)
-     - GDS; sign-off S4, S5 and S6 (record ``closure``)
+     - GDS; sign-off S4, S5, S6 (record ``closure``) and release 1.0 (record ``release``)
      - +17.4
      - 0
      - +12.1
@@ -521,7 +521,7 @@ placement stage. Cells are synthesized cells; area is the die.
      - ``closure``
    * - V25
      - top, late clock gates moved up, top grid of V18 (``012ce06``)
-     - GDS; sign-off S5
+     - GDS; sign-off S5 and release 1.0 (record ``release``)
      - 0.0 at a lockup latch, +52.3 at the top's flops (flat, S5)
      - 0 (router)
      - +38.0 (router)
@@ -534,6 +534,10 @@ From R1 on, slack is the sign-off command's (setup at SS, hold at FF, every mode
 unless marked as the router's own reading, and DRC is the sign-off deck's count. Runs R1 to
 R6, V1 to V15, V17 and V19 to V25 used 8 threads, V16 used 6 and V18 used 2. The slack of V13 and V15 is the sign-off
 command's from runs of some checks only (record ``second_signoff``).
+
+The release run of commit ``7f9f34e`` started from a clean clone and rebuilt R6
+and V25, each final DEF byte-equal to the one S5 judged, and signed off both
+levels (record ``release``).
 
 The CI runs of the landing, with short excerpts of the sign-off command's
 reports, are in ``landing_checks``.

@@ -270,3 +270,8 @@ layouts: floorplan, equivalence of the placed tile, four-state reset on the
 netlists, netlist shares, power ratios, per-placement IR, flat timing, clock
 insertion and scan shift; each fault run failed as it must.
 
+
+The release run of commit ``7f9f34e`` (record ``release``) then rebuilt both
+layouts byte-equal from a clean clone and ran both levels whole with the
+release bars: ``SIGNOFF PASS rast_tile`` and ``SIGNOFF PASS rhea_rast``, with
+every project check passing.
