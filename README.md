@@ -75,13 +75,14 @@ levels, side by side as their inputs allow. CI runs it from `.ci/run` on a
 clean clone.
 
 `make signoff` takes both levels through the layout scripts to GDS, builds the
-tile's views, runs the whole sign-off of the tile and then of the top, and then
-the project's own checks: `flat-timing`, `clock-insertion`, `power-ratios`,
-`netlist-shares`, `ir-tiles`, `scan-shift`, `xcheck-netlist` and the floorplan
-checks. Each own check has a `-fault` target (or a fault run inside it) that
-must fail on a bad input. `make signoff SIGNOFF_ARGS=--release` applies the
-command's release bars to both runs, as the release run did. `make handoff` writes the views of both levels for
-the chip into `build/handoff` (GDS, LEF, Liberty and SPEF per corner, the
+tile's views, runs the whole sign-off of the tile and then of the top, and
+then the project's own checks: `flat-timing`, `clock-insertion`,
+`power-ratios`, `netlist-shares`, `ir-tiles`, `scan-shift`, `xcheck-netlist`
+and the floorplan checks. Each own check has a `-fault` target (or a fault run
+inside it) that must fail on a bad input. `make signoff
+SIGNOFF_ARGS=--release` applies the command's release bars to both runs, as
+the release run did. `make handoff` writes the views of both levels for the
+chip into `build/handoff` (GDS, LEF, Liberty and SPEF per corner, the
 scan-inserted netlists, stand-alone constraints of both modes per corner and a
 manifest) and reads each one back with a tool that would use it. The
 integration notes describe the views and the block's clocks, ports, resets,
