@@ -133,8 +133,9 @@ The release run of commit ``7f9f34e`` is the result of record: ``make
 power-ratios`` inside its ``make signoff`` (325 s), on the final netlists that
 its sign-off runs exported (top sha256 ``d61e7b934dfd``, tile
 ``cc53318afc43``) with their SS parasitics. These are the netlists of sign-off
-run S5 too, and the same call at commit ``47f711f`` on S5's files gave every
-figure below to the last digit.
+run S5 too, and the same call at commit ``47f711f`` on S5's files gave the
+same figures wherever this note recorded them then (the standard-cell and SRAM
+columns, the ratios and each tile's full-load range).
 
 .. table:: Power at SS, release netlists (mW)
 

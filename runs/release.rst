@@ -218,8 +218,4 @@ What the release run did not cover
   draws them (the tile's 36 of 150 and the top's 336 of 1,680).
 * ``make power-units`` and its fault target, which split the power by unit
   for the power note, are not part of ``make signoff`` and did not run.
-* The listed weaknesses of the README stay as they were: cells above the
-  requirement's estimate, three Booth multiplier codes, latency 38 of 40
-  cycles, the quarter-load ratio's dependence on the stream's data, the
-  stream outputs' flat hold margin at FF, and the tile power that the command
-  counts at the top.
+* The README's listed weaknesses stand as they were, each with its figure.
