@@ -31,7 +31,7 @@ TILE_VIEW = $$([ -f $(TILE_LAYOUT)/rast_tile_slow.lib ] && echo $(TILE_LAYOUT)/r
 .PHONY: all check synth synth-tile synth-top place-tile place-top cts-tile route-tile final-tile cts-top route-top final-top views-tile views-top floorplan-tile floorplan-top eq-tile early early-tile \
         early-top power-sources bench bench-tile bench-top mutants mutants-tile mutants-top model design-files xcheck signoff versions \
         flat-timing flat-placed clock-insertion port-registers flat-timing-fault clock-insertion-fault ir-tiles ir-tiles-fault \
-        power-ratios power-ratios-fault power-units power-units-fault netlist-shares netlist-shares-fault \
+        power-ratios power-ratios-fault power-units power-units-fault netlist-shares netlist-shares-fault cell-account \
         scan-shift scan-shift-tile scan-shift-top scan-shift-faults xcheck-netlist \
         handoff handoff-fault clean FORCE
 
@@ -408,6 +408,11 @@ power-units-fault:
 	    --power build/power --runs quarter --max-unplaced 0.0001 > build/power/fault/units.log 2>&1; then \
 	  echo "power-units: a bound below the unplaced share passed"; exit 1; fi
 	@grep -m1 "^FAIL.*unplaced" build/power/fault/units.log
+
+# Where the block's cells come from: by unit as synthesized, and by kind at each layout stage, with
+# the classes of the nets that carry slew buffers and of the paths that carry hold buffers.
+cell-account:
+	scripts/cell_account.py --build build --json build/cell_account.json | tee build/cell_account.txt
 
 netlist-shares:
 	scripts/netlist_stats.py $(POWER_TOP_NETLIST) --tile $(POWER_TILE_NETLIST) --min-gated 0.90 --max-slvt 0.28
