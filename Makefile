@@ -12,9 +12,9 @@ TILE_RTL := $(shell python3 scripts/design_files.py designs/rast_tile.json)
 TOP_RTL := $(shell python3 scripts/design_files.py design.json)
 RTL_HEADERS := $(wildcard rtl/*.vh)
 KIT_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
-PLACE_SCRIPTS := flow/setup.tcl flow/floorplan.tcl flow/outline_partition.tcl flow/outline_band.tcl flow/stream_buffers.tcl flow/scan_swap.tcl \
-                 flow/pins.tcl flow/power_grid.tcl flow/power_mesh.tcl flow/place.tcl flow/scan_stitch.tcl flow/abstract.tcl
 HOOKS := $(sort $(wildcard tools/hooks/*.tcl))
+PLACE_SCRIPTS := $(HOOKS) flow/setup.tcl flow/floorplan.tcl flow/outline_partition.tcl flow/outline_band.tcl flow/stream_buffers.tcl flow/scan_swap.tcl \
+                 flow/pins.tcl flow/power_grid.tcl flow/power_mesh.tcl flow/place.tcl flow/scan_stitch.tcl flow/abstract.tcl
 
 TILE_SYNTH := build/rast_tile/synth
 TOP_SYNTH := build/rhea_rast/synth
@@ -31,7 +31,7 @@ TILE_VIEW = $$([ -f $(TILE_LAYOUT)/rast_tile_slow.lib ] && echo $(TILE_LAYOUT)/r
 .PHONY: all check synth synth-tile synth-top place-tile place-top cts-tile route-tile final-tile cts-top route-top final-top views-tile views-top floorplan-tile floorplan-top eq-tile early early-tile \
         early-top power-sources bench bench-tile bench-top mutants mutants-tile mutants-top model design-files xcheck signoff versions \
         flat-timing flat-placed clock-insertion port-registers flat-timing-fault clock-insertion-fault ir-tiles ir-tiles-fault \
-        power-ratios power-ratios-fault power-units power-units-fault netlist-shares netlist-shares-fault cell-account \
+        power-ratios power-ratios-fault power-units power-units-fault netlist-shares netlist-shares-fault block-cells cell-account \
         scan-shift scan-shift-tile scan-shift-top scan-shift-faults xcheck-netlist \
         handoff handoff-fault clean FORCE
 
@@ -99,7 +99,7 @@ $(TOP_LAYOUT)/3_place.def: $(TOP_LAYOUT)/inputs.sha
 # slow and the fast corner, so that hold is repaired where it binds.
 define layout_stages
 $(2)/$(3).sha: FORCE | $(2)/$(4).def $(6)
-	@scripts/stamp.sh $$@ $(2)/$(4).def flow/$(5).tcl flow/setup.tcl flow/reroute.tcl flow/settings/$(1).tcl flow/settings/$(1).routing.tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc $(HOOKS) $(6)
+	@scripts/stamp.sh $$@ $(2)/$(4).def flow/$(5).tcl flow/setup.tcl flow/reroute.tcl flow/scan_order.tcl flow/settings/$(1).tcl flow/settings/$(1).routing.tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc $(HOOKS) $(6)
 
 $(2)/$(3).def: $(2)/$(3).sha
 	@echo "$(5): $(1)"
@@ -373,20 +373,23 @@ POWER_ARGS = --top-netlist $(POWER_TOP_NETLIST) --tile-netlist $(POWER_TILE_NETL
 	$(if $(POWER_TOP_SPEF),--top-spef $(POWER_TOP_SPEF)) $(if $(POWER_TILE_SPEF),--tile-spef $(POWER_TILE_SPEF))
 POWER_TOOLS = SIMULATE="$(SIMULATE)" SIMULATE_SAIF="$(SIMULATE_SAIF)" CELL_MODELS="$(CELL_MODELS)" LAYOUT="$(LAYOUT)"
 
+# Release 1.1 bounds the full-load standard-cell power at 145 mW, beside the specification's ratios.
+FULL_LOAD_MAX_MW := 145
+
 power-ratios:
-	$(POWER_TOOLS) scripts/power_ratios.py $(POWER_ARGS) --out build/power
+	$(POWER_TOOLS) scripts/power_ratios.py $(POWER_ARGS) --full-max-mw $(FULL_LOAD_MAX_MW) --out build/power
 
 # The flat wedge of the full-load stream (shape 2, 4 pixels high) keeps every tile busy but draws
 # less than a busy quarter-load tile, so it is the bad input of the tile check.
 power-ratios-fault:
 	@mkdir -p build/power/fault
 	@if $(POWER_TOOLS) scripts/power_ratios.py $(POWER_ARGS) --out build/power/fault --reuse build/power \
-	    --idle-max 0.05 --quarter-max 0.30 --stuck-enable u_pb_ram1 --workload-args "+workload_shape=2" \
+	    --idle-max 0.05 --quarter-max 0.30 --full-max-mw 50 --stuck-enable u_pb_ram1 --workload-args "+workload_shape=2" \
 	    > build/power/fault.log 2>&1; then \
 	  echo "power-ratios: the faulty run passed, so the checks cannot fail"; exit 1; \
 	fi
 	@for check in "idle standard-cell power" "quarter-load standard-cell power" "u_pb_ram1 ce_in is not low" \
-	    "full-load power of u_tile"; do \
+	    "full-load power of u_tile" "full-load standard-cell power is"; do \
 	  grep -m1 "^FAIL.*$$check" build/power/fault.log || { echo "power-ratios: no failure for $$check"; exit 1; }; \
 	done
 
@@ -417,12 +420,21 @@ cell-account:
 netlist-shares:
 	scripts/netlist_stats.py $(POWER_TOP_NETLIST) --tile $(POWER_TILE_NETLIST) --min-gated 0.90 --max-slvt 0.28
 
+# Release 1.1 bounds the block's routed standard cells, taps and fill apart.
+BLOCK_CELLS_MAX := 400000
+
+block-cells:
+	scripts/netlist_stats.py $(POWER_TOP_NETLIST) --tile $(POWER_TILE_NETLIST) --max-cells $(BLOCK_CELLS_MAX)
+
 netlist-shares-fault:
 	@mkdir -p build/power/fault
 	@sed -E 's/_ASAP7_75t_[RL]\b/_ASAP7_75t_SL/g' $(POWER_TILE_NETLIST) > build/power/fault/rast_tile_slvt.v
 	@if scripts/netlist_stats.py $(POWER_TOP_NETLIST) --tile build/power/fault/rast_tile_slvt.v --max-slvt 0.28 \
 	    > build/power/fault/shares.log; then echo "netlist-shares: an all-SLVT tile passed"; exit 1; fi
 	@grep -m1 "^FAIL.*SLVT" build/power/fault/shares.log
+	@if scripts/netlist_stats.py $(POWER_TOP_NETLIST) --tile $(POWER_TILE_NETLIST) --max-cells 100000 \
+	    > build/power/fault/cells.log; then echo "block-cells: a bound far below the count passed"; exit 1; fi
+	@grep -m1 "^FAIL.*cells (at most 100000)" build/power/fault/cells.log
 	@if scripts/netlist_stats.py $(POWER_TOP_NETLIST) --tile $(POWER_TILE_NETLIST) --min-gated 0.999 \
 	    > build/power/fault/shares.log; then echo "netlist-shares: 99.9% gated flops passed"; exit 1; fi
 	@grep -m1 "^FAIL.*behind gates" build/power/fault/shares.log
@@ -484,7 +496,7 @@ check:
 # Both levels to GDS and their views, a whole sign-off run of each level (the tile ahead of the
 # top, whose levels check reads the tile's run), then the project's own checks on the layouts
 # that the runs exported. Every step runs, and the target fails if any of them failed.
-OWN_CHECKS := floorplan-tile floorplan-top eq-tile xcheck xcheck-netlist netlist-shares power-ratios ir-tiles \
+OWN_CHECKS := floorplan-tile floorplan-top eq-tile xcheck xcheck-netlist netlist-shares block-cells power-ratios ir-tiles \
               flat-timing clock-insertion scan-shift
 
 # SIGNOFF_ARGS=--release applies the release bars to both runs.

@@ -114,6 +114,9 @@ if {[info exists clock_root_cells]} {
 # CLOCK TREE
 set cts_options {}
 hook cts
+if {[info exists cts_max_slew]} {
+  lappend cts_options -max_slew $cts_max_slew
+}
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
   {*}$cts_options
@@ -279,10 +282,44 @@ if {[info exists late_gate_limit]} {
   puts "late gates moved up: $moved"
 }
 
+# GATE TREE ROOTS
+# The tree builder starts the tree behind every leaf clock gate with the root buffer. Each such
+# buffer takes the smallest size of the list here, and the next step sizes it up where its slew
+# needs it, so that it is sized by its load.
+proc input_pin {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+if {[info exists size_gate_roots] && $size_gate_roots} {
+  set root_gates [dict keys $root_gate_sizes]
+  set smallest [[ord::get_db] findMaster [lindex $cts_buffers 0]]
+  set resized 0
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $cts_buffers [[$inst getMaster] getName]] < 0} {
+      continue
+    }
+    set driver [[[input_pin $inst] getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set source [$driver getInst]
+    if {[matches_any [[$source getMaster] getName] $scan_gate_cells] && ![matches_any [$source getName] $root_gates]} {
+      $inst swapMaster $smallest
+      incr resized
+    }
+  }
+  puts "gate tree roots set to [$smallest getName]: $resized"
+}
+
 # LEAF DRIVE
-# A tree buffer whose output slews past the target at the slow corner takes the next size in
-# the list. Leaves of the smallest buffer with 14 flops reached 65 ps at TT once routed, over the
-# 60 ps that sign-off allows for clock pins.
+# A tree buffer whose output slews past the target at the slow corner takes the next sizes in
+# the list until it meets it. Leaves of the smallest buffer with 14 flops reached 65 ps at TT
+# once routed, over the 60 ps that sign-off allows for clock pins.
 if {[info exists clock_slew_target]} {
   estimate_parasitics -placement
   set resized 0
@@ -292,12 +329,24 @@ if {[info exists clock_slew_target]} {
       continue
     }
     set output [[$inst getFirstOutput] getMTerm]
-    if {[get_property [get_pins [$inst getName]/[$output getName]] slew_max] > $clock_slew_target} {
-      $inst swapMaster [[ord::get_db] findMaster [lindex $cts_buffers [expr {$size + 1}]]]
-      incr resized
+    set pin [get_pins [$inst getName]/[$output getName]]
+    set grown 0
+    while {$size < [llength $cts_buffers] - 1 && [get_property $pin slew_max] > $clock_slew_target} {
+      incr size
+      $inst swapMaster [[ord::get_db] findMaster [lindex $cts_buffers $size]]
+      set grown 1
     }
+    incr resized $grown
   }
   puts "clock buffers sized up for slew: $resized"
+}
+
+# SCAN ORDER
+# The chains' table of the placement becomes the layout's table here, reordered or as it is.
+if {[info exists scan_order_by_leaf] && $scan_order_by_leaf} {
+  source [file join $flow_dir scan_order.tcl]
+} else {
+  file copy -force [file join $results 3_place_chains.txt] [file join $results scan_chains.txt]
 }
 
 # PORT BUDGETS

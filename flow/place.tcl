@@ -10,6 +10,8 @@ source [file join $platform_dir $rc_file]
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+hook place
+
 # PINS
 # A first spread without the ports lets the pins follow the logic that they feed.
 global_placement -skip_io -density $place_density

@@ -136,7 +136,7 @@ for {set k 0} {$k < $scan_chains} {incr k} {
 
 # STITCH
 # SDFH has QN alone, so each flop hands its inverted state on. Shift does not care.
-set table [open [file join $results scan_chains.txt] w]
+set table [open [file join $results 3_place_chains.txt] w]
 set partition_enables {}
 puts $table "# chain position element"
 set lockup [expr {$scan_lockup_cell eq "" ? "" : [$db findMaster $scan_lockup_cell]}]

@@ -88,6 +88,8 @@ def main():
     parser.add_argument("--tile", help="the tile's netlist, whose module the netlist instantiates")
     parser.add_argument("--min-gated", type=float, help="fail below this share of flops behind clock gates")
     parser.add_argument("--max-slvt", type=float, help="fail above this share of SLVT cells")
+    parser.add_argument("--max-cells", type=int, help="fail above this many standard cells in the block, or the netlist "
+                        "without --tile, taps and fill apart")
     args = parser.parse_args()
 
     levels = [measure(args.netlist)]
@@ -101,6 +103,8 @@ def main():
         failed += report(level, args.min_gated, args.max_slvt)
     if args.tile and not whole["copies"]:
         failed.append(f"{args.netlist} has no instance of {tile['module']}")
+    if args.max_cells is not None and levels[-1]["cells"] > args.max_cells:
+        failed.append(f"{levels[-1]['module']}: {levels[-1]['cells']} cells (at most {args.max_cells})")
     for line in failed:
         print("FAIL", line)
     return 1 if failed else 0

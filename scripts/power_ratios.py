@@ -395,6 +395,7 @@ def main():
     parser.add_argument("--idle-max", type=float, default=0.15, help="idle over full-load standard-cell power")
     parser.add_argument("--quarter-max", type=float, default=0.45, help="quarter over full-load standard-cell power")
     parser.add_argument("--busy-min", type=float, default=0.9, help="busy fraction of a busy tile under quarter load")
+    parser.add_argument("--full-max-mw", type=float, help="full-load standard-cell power, mW")
     parser.add_argument("--sram-enabled-mw", type=float, default=6.0)
     parser.add_argument("--sram-disabled-mw", type=float, default=0.4)
     parser.add_argument("--reuse", metavar="FOLDER", help="take the simulations of the same inputs from an earlier call's folder")
@@ -570,6 +571,8 @@ def main():
         raise Failure("full-load standard-cell power is not positive")
     ratios = {run: power[run]["standard_cells_mw"] / full for run in ("idle", "quarter")}
     with_srams = {run: power[run]["total_mw"] / power["workload"]["total_mw"] for run in ("idle", "quarter")}
+    if args.full_max_mw is not None and full > args.full_max_mw:
+        failures.append(f"full-load standard-cell power is {full:.2f} mW (at most {args.full_max_mw:g} mW)")
     if ratios["idle"] > args.idle_max:
         failures.append(f"idle standard-cell power is {100 * ratios['idle']:.1f}% of full load (at most {100 * args.idle_max:g}%)")
     if ratios["quarter"] > args.quarter_max:
@@ -642,6 +645,8 @@ def main():
           f"{100 * with_srams['idle']:.2f}% with the SRAM estimate")
     print(f"quarter / full load: {100 * ratios['quarter']:.2f}% of standard-cell power (at most {100 * args.quarter_max:g}%), "
           f"{100 * with_srams['quarter']:.2f}% with the SRAM estimate")
+    if args.full_max_mw is not None:
+        print(f"full load: {full:.3f} mW of standard-cell power (at most {args.full_max_mw:g} mW)")
     print(f"timer {timer_seconds:.0f} s, whole call {time.time() - started:.0f} s")
     summary = {"state": state, "top_netlist": args.top_netlist, "tile_netlist": args.tile_netlist,
                "netlist_sha256": {path.name: hashlib.sha256(path.read_bytes()).hexdigest() for path in (top_netlist, tile_netlist)},
@@ -652,7 +657,8 @@ def main():
     for line in failures:
         print("FAIL", line)
     if not failures:
-        print("PASS power ratios, full-load tile power and idle SRAM enables")
+        print("PASS power ratios, full-load tile power and idle SRAM enables" +
+              (", full-load power" if args.full_max_mw is not None else ""))
     return 1 if failures else 0
 
 

@@ -7,6 +7,13 @@ set cts_root_buffer BUFx12f_ASAP7_75t_L
 set cts_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_cluster_size 20
 set cts_cluster_diameter 30
+# A leaf drives a clock gate's group of up to 20 flops at 55 ps at SS on placement's wires, where
+# sign-off allows 60 ps at TT on routed clock pins. The buffer behind each leaf gate is sized by
+# its load, and the chains are stitched again leaf by leaf once the tree stands.
+set cts_max_slew 55
+set clock_slew_target 55
+set size_gate_roots 1
+set scan_order_by_leaf 1
 set detached_clock_masters {}
 set detached_clock_pin clk
 set clock_pin_followers {}

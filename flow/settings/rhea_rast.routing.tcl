@@ -15,6 +15,8 @@ set clock_slew_target 70
 set leaf_free_masters {rast_tile}
 set leaf_free_pin clk
 set late_gate_limit 25
+# The chains are stitched again leaf by leaf once the tree stands.
+set scan_order_by_leaf 1
 set gate_clock_pin CLK
 set detached_clock_masters {fakeram7_64x256}
 set detached_clock_pin clk
