@@ -33,7 +33,14 @@ set half_period 471
 set inputs [get_ports -filter "direction == input" {rst_n desc_* cmd_* out_ready scan_in[*]}]
 set_input_delay {*}$core -max $half_period $inputs
 set_input_delay {*}$core -min 0 $inputs
+# The top drives every descriptor and command pin from a band repeater register whose clock arrives
+# with the tile's flops, and its clock-to-output delay alone is over 30 ps at FF, so the tile pads
+# its input registers for hold from 25 ps on. The top's hold checks at these pins read the views.
+set_input_delay {*}$core -min 25 [get_ports -filter "direction == input" {desc_* cmd_*}]
 set_output_delay {*}$core -max $half_period [all_outputs]
+# The valid goes to the top's reset gate in the band and back to its port at the die edge, about
+# 230 ps of the top's wire and cells at its clock tree stage, ahead of the port's 380 ps.
+set_output_delay {*}$core -max 610 [get_ports out_valid]
 set_output_delay {*}$core -min 0 [all_outputs]
 # The ready comes from the top's port with no register or buffer between, and the tile's flops
 # may sit up to 50 ps after the top's mean arrival, so the tile keeps that much hold in hand.

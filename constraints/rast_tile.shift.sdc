@@ -27,5 +27,7 @@ set half_period 5000
 set inputs [get_ports -filter "direction == input" {rst_n desc_* cmd_* out_ready scan_in[*]}]
 set_input_delay {*}$shift -max $half_period $inputs
 set_input_delay {*}$shift -min 0 $inputs
+# The same band repeater registers drive these pins in shift, as in the functional constraints.
+set_input_delay {*}$shift -min 25 [get_ports -filter "direction == input" {desc_* cmd_*}]
 set_output_delay {*}$shift -max $half_period [all_outputs]
 set_output_delay {*}$shift -min 0 [all_outputs]
