@@ -137,8 +137,10 @@ foreach tile_inst [get_cells -filter "ref_name == $tile_master"] {
       $driver connect $inner
       $input connect $inner
       $output connect $net
+      # At FF the tiles' flops run ahead of the top's, the tree being balanced at SS, so a data
+      # bit may need hold buffers between its tile pin and its buffer. The valid's net is kept.
       $net setDoNotTouch 1
-      $inner setDoNotTouch $at_pin
+      $inner setDoNotTouch [expr {$at_pin && [string match [format $stream_valid_pin $index] [$bterm getName]]}]
     }
     strip_item $buffer $x [expr {$index < $tile_columns}]
   }
