@@ -5,7 +5,7 @@
 set tile [$db findMaster $tile_master]
 set tile_width [expr {double([$tile getWidth]) / $dbu}]
 set tile_height [expr {double([$tile getHeight]) / $dbu}]
-# The outline is fixed since RTL freeze: the tiles' columns are centred across it, and the band
+# The outline comes from the settings: the tiles' columns are centred across it, and the band
 # takes the height between the tile rows.
 set width $die_width
 set height $die_height

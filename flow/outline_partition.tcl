@@ -13,7 +13,7 @@ foreach inst [$block getInsts] {
 }
 
 # OUTLINE
-# The outline is fixed since RTL freeze, so the utilization follows from the netlist.
+# The outline comes from the settings, so the utilization follows from the netlist.
 set width $die_width
 set height $die_height
 set core_area [expr {($width - 2 * $core_margin) * ($height - 2 * $core_margin)}]

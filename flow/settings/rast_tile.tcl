@@ -22,8 +22,10 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
 
 # FLOORPLAN
 set site asap7sc7p5t
-set die_width 142.992
-set die_height 95.310
+# 3:2 at 58% of the release 1.1 netlist's cell area after the scan swap, the width a multiple of
+# 0.432 um (sites and M5 tracks alike) so that the top can place every tile pin on its tracks.
+set die_width 138.672
+set die_height 92.610
 set utilization 0.58
 set utilization_tolerance 0.01
 set utilization_growth 0.05
@@ -72,4 +74,6 @@ set grid_pin_layer M6
 # PLACEMENT
 set place_density 0.66
 set timing_driven 1
+# The tile meets its clock with room, so its placement and repairs trade slack for area and power.
+set spend_slack 1
 set routing_adjustment 0.25

@@ -31,8 +31,10 @@ set site asap7sc7p5t
 set tile_master rast_tile
 set tile_instance u_tile%d
 set tile_columns 4
-set die_width 590.112
-set die_height 278.100
+# Four tiles, three channels and 2.592 um beside the outer tiles across; two tiles at their edge
+# gaps and the band's 82.08 um up.
+set die_width 572.832
+set die_height 272.700
 set tile_edge_gap 2.7
 set tile_channel 4.32
 set core_margin 1.08
