@@ -21,11 +21,13 @@ sdc = ["constraints/rast_tile.shift.sdc"]
 
 # PORT BUDGETS
 # Every tile input is registered at its pin and every output leaves a register, so each side of
-# the boundary is given at most half of the period.
+# the boundary is given at most half of the period. The top drives the descriptor and command pins
+# from band repeater registers, so these hold from 25 ps after the mean clock; the other inputs
+# hold from the clock edge on.
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.471]
+input_ns = [0.025, 0.471]
 output_ns = [0.0, 0.471]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
@@ -33,10 +35,40 @@ load_ff = 5
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 5.0]
+input_ns = [0.025, 5.0]
 output_ns = [0.0, 5.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.471]
+
+[[timing.port]]
+name = "out_ready"
+modes = ["func"]
+input_ns = [0.0, 0.471]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.471]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "out_ready"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
 
 # MACROS
 # The SRAMs belong to the top, whose RTL the tile's testbench runs.
