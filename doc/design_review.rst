@@ -194,6 +194,47 @@ what was built, not from a review round.
      - the clock insertion check counts the SRAM clock pins in the skew, and
        fails on the layout of run S4 (410.7 ps)
 
+After release 1.0
+-----------------
+
+These came from a count of the cells in the layouts of release 1.0
+(``make cell-account``, record ``cell_account`` in ``runs/``), not from a
+review round. None was a target miss.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R18. Synthesis put a clock gate on every six flops (1,788 in the tile,
+       1,536 at the top), and the tree hung a ``BUFx12f`` behind nearly every
+       tile gate; the clock network drew 45 to 49% of a busy tile's power
+     - medium
+     - tile gates take groups of up to 20 registers, the buffer behind each
+       leaf gate is sized by its load, leaf slew is aimed at 55 ps; the top
+       keeps its groups
+     - ``make cell-account`` (gate and clock buffer counts), ``make
+       netlist-shares`` (gated share), ``make clock-insertion``, ``make
+       power-ratios`` (record ``cost_down``)
+   * - R19. The top's route stage added 15,920 ``load_slew`` buffers, mostly
+       on short nets in ``u_setup`` and ``u_walker``
+     - medium
+     - the router's noise cures, which no sign-off check asks for, are left
+       out at both levels
+     - ``make cell-account`` (``load_slew`` by stage and net class)
+   * - R20. The tiles carried 31,500 hold buffers and the top 8,036, most on
+       scan hops stitched before the tree, on the tile's input pins and on
+       the SRAM inputs
+     - medium
+     - chains stitched again leaf by leaf after the tree; the tile's
+       descriptor and command pins held from 25 ps, as the top's band
+       repeaters give; the SRAM inputs keep theirs
+     - ``make cell-account`` (hold buffers by path class and stage), hold at
+       FF in both modes in the sign-off runs and ``make flat-timing``
+
 Register clock root in scan mode
 --------------------------------
 

@@ -1,0 +1,118 @@
+Cost-down runs for release 1.1
+==============================
+
+The count of release 1.0's cells (record ``cell_account``) put most of the
+excess on the flow, not on the function: the router's noise cures at the top's
+route stage, a clock gate and a ``BUFx12f`` on every six flops of the tile, and
+hold buffers on scan hops, on the tile's input pins and on the SRAM inputs.
+These runs took each out at its cause. The RTL did not change. Every run used
+8 threads and the flow's own parasitics (``6_final.spef``) for power, so the
+start is 476,232 cells and 162.904 mW (1.0's figure of record, 161.40 mW, was
+read on the sign-off command's exports).
+
+Changes
+-------
+
+* Noise cures off (R19). With ``set_signoff_parts -noise_cures 0`` the top's
+  route-stage ``repair_design`` adds a handful of buffers instead of 16,578,
+  and its worst setup on global routes stays where it was. The sign-off
+  command has no noise check, and its electrical check found one slew
+  violation before these buffers.
+* Clock gate groups (R18). Synthesis puts up to 20 registers behind a tile
+  gate (555 gates instead of 1,788). Three ways of clocking the groups were
+  tried on the tile's clock tree stage:
+
+  .. table:: Tile clock tree stage, SS, placement wires
+
+     ==========================================  ============  =====  ===============  =====
+     Tree behind the gates                       Latency (ps)  Skew   Clock buffers    Hold
+     ==========================================  ============  =====  ===============  =====
+     1.0: ``BUFx12f`` behind every 6-flop gate   290.8-302.6   11.8   2,298            1,971
+     no tree, the gate drives its 24 flops       350.9-402.1   51.2   196              8,435
+     20-flop groups, ``BUFx4f`` root everywhere  313.1-333.6   20.5   1,414            840
+     20-flop groups, gate roots sized by load    299.4-317.5   18.1   1,296            674
+     ==========================================  ============  =====  ===============  =====
+
+  Latency and skew are the tree builder's own report, before the buffers
+  behind the gates are sized; after sizing, the latest flop of the last row
+  sat at 323.7 ps against 310.8 ps in 1.0. Hold counts the buffers that the
+  stage's repair added. Without a tree the gates' edges reached 620 ps at the
+  flops. A small root
+  buffer for every tree also slowed the buffer ahead of the root gate by
+  20 ps, so only the buffers behind the leaf gates start at ``BUFx4f`` and
+  are sized up until their slew meets 55 ps. The tile's insertion stays
+  within about 15 ps of 1.0's. At the top, groups of 20 (run C1) made the
+  clock tree stage's worst setup -174.9 ps against -101.9 ps, so the top
+  keeps its groups.
+* Scan order by clock leaf (R20). After the tree, each chain is stitched
+  again, keeping its flops and length, so that neighbours share a leaf. In the
+  tile the hops between leaves fall from about 8,300 to about 1,500 and the
+  scan-hop hold buffers from 2,208 to 431. At the top, ordering the leaves by
+  their place in the old chain took the worst setup on global routes from
+  -115.4 to -274.7 ps in two runs of the top alone on the same tile, which
+  differed in this step only; the order is now nearest flop first, on the
+  same leaf while one is left.
+* Tile pin budgets (R20). The top drives every descriptor and command pin
+  from a band repeater register, over 30 ps from its clock at FF, and in 1.0
+  it had 26.7 ps or more of hold slack at every such pin. The tile now pads
+  these inputs from 25 ps after the clock's mean, in both modes. The valid's
+  output budget is 610 ps, because the top takes it through the band's reset
+  gate and back to the die edge.
+* Stream data hold. At FF the tiles' flops run ahead of the top's, the tree
+  being balanced at SS, and the stream data missed hold at the ports by
+  9.1 ps when the tile's timing changed (run C2). The nets between a tile pin
+  and its stream buffer were kept from repairs; they are now left to the hold
+  repair, the valid's excepted. A slower stream cell (``HB2xp67``, run C3)
+  was tried first and took the top's placement apart.
+* Synthesis effort and spare slack. The tile is mapped at high effort (2.8%
+  fewer cells) and its placement and repairs trade spare slack for area. The
+  top stays at the default effort: in two runs of the top alone on the same
+  tile, at high effort its route stage ended at -95.8 ps against -48.9 ps.
+* Queue depths. Shallower descriptor or block queues cost throughput (record
+  ``cell_account``), so both stay.
+* Outline. The tile is 138.672 x 92.610 um, 3:2 at 58.03% of its netlist after
+  the scan swap. Its width is a multiple of 0.432 um: at 138.888 um (run C5)
+  the router found 2,004 tile pins off the top's M5 tracks. The top is
+  572.832 x 272.700 um from the tiles, the 4.32 um channels and the band.
+
+Runs
+----
+
+Block cells count the tile once per instance, taps and fill apart. Slack and
+hold are the router's readings at the ECO stage (setup at SS, hold at FF).
+
+.. table:: Cost-down runs
+
+   ===  ==========================================  ======  ======  =======  =========  ===========
+   Run  Change                                      Tile    Top     Block    Full load  Top setup,
+                                                    cells   cells   cells    (mW)       hold (ps)
+   ===  ==========================================  ======  ======  =======  =========  ===========
+   1.0  release 1.0 rebuilt                         48,800  85,840  476,232  162.904    0.0, +10.4
+   C1   gates of 20 at both levels, noise cures     46,029  80,248  448,472  126.031    -154.9 at
+        off, tile scan order, ``BUFx4f`` roots                                          route
+   C2   top keeps its gates, tile roots sized,      43,200  70,476  416,068  124.095    0.0, -9.1
+        tile at high effort, pin budgets
+   C3   ``HB2xp67`` stream cells                    43,200  rejected                    -43.7, -0.1
+   C4   stream nets repairable, tile spare slack    42,767  75,929  418,057  127.271    0.0, +10.0
+   C5   1.1 outline, tile 138.888 um wide           stopped at detailed route (pins off tracks)
+   C6   1.1 outline, top scan order                 42,766  77,267  419,387  125.780    0.0, +8.5
+   ===  ==========================================  ======  ======  =======  =========  ===========
+
+Run C6's power is 9.87% idle and 41.20% quarter load of its full load, and
+every tile draws 11.21 to 11.42 mW at full load against 10.05 mW for the
+busiest quarter-load tile. The gated share is 99.5% and SLVT 3.6% of the
+block. Its top carries 16,142 hold buffers against 1.0's 8,036: 3,198 at the
+tile pins, 3,460 on the SRAM inputs, 2,138 on the input ports, 1,607 on the
+stream data and 3,932 on functional paths between gates, where the top's
+tree now leaves wider gaps at FF.
+
+What limits the cell count
+--------------------------
+
+Run C6 is 19,387 cells over 1.1's bound of 400,000. Of the tile's 42,766
+cells, 35,660 are its synthesized logic and flops; the layout adds 1,886
+gates and clock buffers, 511 scan-enable buffers, 2,843 timing repair cells
+and 1,474 hold buffers. The top's hold buffers doubled
+with the faster tiles. The three attempts on the count were the flow's
+additions (these runs), shallower queues (which cost throughput) and
+synthesis and repair effort (high effort and spare slack in the tile).
