@@ -37,7 +37,8 @@ if {$outline eq "partition"} {
   set_io_pin_constraint -pin_names [port_names $die_side_pins] -region top:$span
 } else {
   # WEST EDGE
-  # The pins stay within the height of the band rows, clear of the tiles and the edge strips.
+  # The pins stay within the height of the band rows, clear of the tiles and the edge strips, and
+  # keep the inset of the other edges, so that no pin shape reaches past the rows.
   set rows_low [$die yMax]
   set rows_high 0
   foreach row [$block getRows] {
@@ -48,7 +49,7 @@ if {$outline eq "partition"} {
       set rows_high [expr {max($rows_high, [$box yMax])}]
     }
   }
-  set span "[expr {double($rows_low) / $dbu}]-[expr {double($rows_high) / $dbu}]"
+  set span "[expr {double($rows_low) / $dbu + $pin_edge_inset}]-[expr {double($rows_high) / $dbu - $pin_edge_inset}]"
   set_io_pin_constraint -pin_names [port_names $west_pins] -region left:$span
 
   # STREAMS
