@@ -488,9 +488,10 @@ note (sections Tile floorplan, Top floorplan and Power grid). The main sizes:
 
 * Tile outline: 3:2, with its core holding the synthesized cells at 58% after
   the scan swap (each flop grows by its scan twin's extra area, 0.073 um2 for
-  SDFHx1). At 39,173 cells and 10,601 flops that gave 142.992 x 95.310 um,
-  which is fixed since RTL freeze. The floorplan check reports the
-  utilization of each netlist in it (58.04% at 38,974 cells). The width is a
+  SDFHx1). Release 1.0's netlist of 38,974 cells gave 142.992 x 95.310 um.
+  Release 1.1's tile of 36,629 cells and 10,601 flops (6,392.9 um2 and
+  772.8 um2 for the swap) gives 138.672 x 92.610 um at 58.03%. The floorplan
+  check reports the utilization of each netlist in it. The width is a
   multiple of 0.432 um so that tile pins stay on the top's tracks in every
   placement.
 * Tile pins: ``desc_*``, ``cmd_*``, ``clk``, ``rst_n`` and scan on the band
@@ -501,8 +502,8 @@ note (sections Tile floorplan, Top floorplan and Power grid). The main sizes:
   five rows between the tile row and the die edge.
 * Top: tiles 2.7 um inside the north and south edges with 4.32 um channels,
   so the die is ``2 x 2.592 + 4 x tile width + 3 x 4.32`` wide and
-  ``2 x 2.7 + 2 x tile height + band`` tall, 590.112 x 278.100 um, fixed since
-  RTL freeze.
+  ``2 x 2.7 + 2 x tile height + band`` tall: 572.832 x 272.700 um in release
+  1.1 (590.112 x 278.100 um in 1.0).
 * Rows: through the band, through the edge strips and up every channel
   between tiles, so that they leave no gap in y. The channel rows carry a
   soft blockage, which keeps the placer's logic out and lets repairs in.
@@ -546,7 +547,9 @@ core flops, so that skew over both clocks stays within 100 ps and the
 crossings need no hold padding. The tile has two gating levels and no more.
 The SRAMs' clock pins hang on leaves of the core clock's ungated tree, so that
 they arrive with the flops that feed and read them, and the 100 ps skew limit
-covers them as it covers the flops.
+covers them as it covers the flops. From release 1.1 a tile's leaf gate takes
+up to 20 registers (555 gates on 10,601 flops, against 1,788 in 1.0), and
+the buffer behind each is sized by its load.
 
 As built (flat clock check of sign-off run S5, SS with 5% derates): the
 top's tree reaches the tile pins at 247 to 282 ps, the tiles' own trees take
@@ -564,7 +567,9 @@ Scan
 
 Every flop except the reset synchronizers is swapped for its scan twin after
 the floorplan and stitched by location after a first global placement, into
-eight chains of equal length a tile. The top's chain k runs through its own
+eight chains of equal length a tile. Once the clock tree stands, each chain
+is stitched again with the same flops, so that neighbours share a clock leaf
+and their hop needs no hold buffer. The top's chain k runs through its own
 segment and then chain k of tiles 0, 1, 2, 3, 7, 6, 5 and 4, with a lockup
 latch in front of each tile and a gate that holds the tile's scan input low
 while ``scan_en`` is low, as the RTL ties it. ``scan_en`` reaches every scan

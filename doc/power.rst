@@ -84,12 +84,15 @@ The script prints one ``FAIL`` line for each failed check and exits with 1.
      - under quarter load a tile other than 0 and 1 is busy or tile 0 or 1 is not, or a ``blkN_valid`` is high in the idle window
    * - Window
      - the activity file's duration or ``clk`` toggles do not match the window
+   * - Full-load power (release 1.1)
+     - full-load standard-cell power is above ``--full-max-mw`` (145 mW in ``make power-ratios``)
 
 A missing input, a failed or timed-out simulation or timer session, an
 unparsed activity line, a report without the expected figures, or instance
 powers that do not add up to the design total also end the call with
 ``FAIL``. ``scripts/netlist_stats.py`` applies ``--min-gated`` and
-``--max-slvt`` to the tile, the top and the block (the top with each tile
+``--max-slvt`` to the tile, the top and the block, and ``make block-cells``
+applies ``--max-cells`` (400,000 from release 1.1) to the block (the top with each tile
 instance replaced by the tile's cells). A flop counts as gated when its clock
 traces back through buffers, inverters and the clock root multiplexers to an
 ICG cell of its own level.
@@ -108,11 +111,11 @@ the S4 netlists the gate-level runs took 25 to 122 s and the timer 126 s with
 ``make power-ratios-fault`` reuses the idle and quarter-load simulations where
 their inputs match and runs the full load on the flat wedge
 (``+workload_shape=2``), which keeps every tile busy at 13.45 to 13.56 mW on
-the S4 netlists. It also sets the idle bound to 5% and the quarter bound to
-30%, and holds ``u_pb_ram1``'s enable high through the idle window
-(``--stuck-enable``). All four checks must fail. ``make netlist-shares-fault``
-renames every tile cell to SLVT and then asks for 99.9% gated flops, and both
-must fail.
+the S4 netlists. It also sets the idle bound to 5%, the quarter bound to 30%
+and the full-load bound to 50 mW, and holds ``u_pb_ram1``'s enable high
+through the idle window (``--stuck-enable``). All five checks must fail. ``make netlist-shares-fault``
+renames every tile cell to SLVT, bounds the block at 100,000 cells and asks for
+99.9% gated flops, and all three must fail.
 
 ``make power-units`` splits each level's power by unit from the instance
 reports in ``build/power``. ``make power-units-fault`` first cuts the

@@ -530,6 +530,67 @@ placement stage. Cells are synthesized cells; area is the die.
      - 48,610, 590.112 x 278.100
      - ``closure``
 
+   * - C1
+     - block, 20-register gates at both levels, noise cures off, tile scan order
+     - GDS
+     - -154.9 (router, route stage, top)
+     - not closed
+     - -41.8 (router)
+     - 0 (router)
+     - not run
+     - 46,736 and 37,473, 590.112 x 278.100
+     - ``cost_down``
+   * - C2
+     - block, top keeps its gates, tile gate roots sized, tile at high effort, pin budgets
+     - GDS
+     - 0.0 (router, top)
+     - 0 (router)
+     - -9.1 (router, stream data)
+     - 0 (router)
+     - not run
+     - 48,141 and 36,629, 590.112 x 278.100
+     - ``cost_down``
+   * - C3
+     - block, ``HB2xp67`` stream data cells
+     - GDS
+     - -43.7 (router, top)
+     - -516.8 (router)
+     - -0.1 (router)
+     - 0 (router)
+     - not run
+     - 48,141 and 36,629, 590.112 x 278.100
+     - ``cost_down``
+   * - C4
+     - block, stream data nets left to hold repair, tile trades spare slack
+     - GDS
+     - 0.0 (router, top)
+     - 0 (router)
+     - +10.0 (router)
+     - 0 (router)
+     - not run
+     - 48,804 and 36,629, 590.112 x 278.100
+     - ``cost_down``
+   * - C5
+     - block, 1.1 outline with a 138.888 um tile
+     - tile GDS, top stopped at detailed route (tile pins off tracks)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 48,355 and 36,629, 573.696 x 272.700
+     - ``cost_down``
+   * - C6
+     - block, 1.1 outline (``d69cb96``), top scan order
+     - GDS
+     - 0.0 (router, top)
+     - 0 (router)
+     - +8.5 (router)
+     - 0 (router)
+     - 0 (router)
+     - 48,401 and 36,629, 572.832 x 272.700
+     - ``cost_down``
+
 From R1 on, slack is the sign-off command's (setup at SS, hold at FF, every mode and corner)
 unless marked as the router's own reading, and DRC is the sign-off deck's count. Runs R1 to
 R6, V1 to V15, V17 and V19 to V25 used 8 threads, V16 used 6 and V18 used 2. The slack of V13 and V15 is the sign-off
