@@ -590,6 +590,16 @@ placement stage. Cells are synthesized cells; area is the die.
      - 0 (router)
      - 48,401 and 36,629, 572.832 x 272.700
      - ``cost_down``
+   * - C7
+     - block, west pins inset from the band's rows (``c9580ef``)
+     - GDS; sign-off S6
+     - 0.0 (router, top)
+     - 0 (router)
+     - +6.8 (router)
+     - 0 (router)
+     - 0 (router)
+     - 48,401 and 36,629, 572.832 x 272.700
+     - ``cost_down``
 
 From R1 on, slack is the sign-off command's (setup at SS, hold at FF, every mode and corner)
 unless marked as the router's own reading, and DRC is the sign-off deck's count. Runs R1 to

@@ -23,7 +23,7 @@ unit of the first registers that its output reaches.
 .. table:: Tile, synthesized (38,974 cells)
 
    =============  ======  =========  ===========  ========
-   Unit            Cells  Registers  Clock gates  Area um2
+   Unit           Cells   Registers  Clock gates  Area um2
    =============  ======  =========  ===========  ========
    u_origin       14,717      2,043          330   2,306.2
    u_lanes        11,110      2,233          373   1,767.6
@@ -35,17 +35,17 @@ unit of the first registers that its output reaches.
 
 .. table:: Top, synthesized (48,610 cells, tiles and SRAMs counted once each)
 
-   ============================  ======  =========  ===========
-   Unit                           Cells  Registers  Clock gates
-   ============================  ======  =========  ===========
-   u_setup                       19,640      2,920          492
-   u_walker                      19,540      3,381          578
-   u_repeater0 to u_repeater3     2,656      1,468          244
-   u_vq_ram, u_pb_ram0, u_pb_ram1 1,534        695          116
-   logic feeding tile pins        1,460          0            0
-   u_dispatch, u_config, u_regs   2,767        802           54
-   other                          1,013        418           52
-   ============================  ======  =========  ===========
+   ==============================  ======  =========  ===========
+   Unit                            Cells   Registers  Clock gates
+   ==============================  ======  =========  ===========
+   u_setup                         19,640      2,920          492
+   u_walker                        19,540      3,381          578
+   u_repeater0 to u_repeater3       2,656      1,468          244
+   u_vq_ram, u_pb_ram0, u_pb_ram1   1,534        695          116
+   logic feeding tile pins          1,460          0            0
+   u_dispatch, u_config, u_regs     2,767        802           54
+   other                            1,013        418           52
+   ==============================  ======  =========  ===========
 
 By layout stage
 ---------------
@@ -54,35 +54,35 @@ Each column is what stands in that stage's database.
 
 .. table:: Tile, cells by kind and stage
 
-   ======================  ===========  =======  ======  =======  =======  ======
-   Kind                    synthesized  3_place   4_cts  5_route  5_shift   6_eco
-   ======================  ===========  =======  ======  =======  =======  ======
-   logic and flops              37,184   37,030  36,685   36,640   36,640  36,640
-   clock gates                   1,788    1,788   1,788    1,788    1,788   1,788
-   clock buffers                     0        0   2,298    2,298    2,298   2,298
-   scan-enable tree                  0      646     645      645      645     645
-   timing repair                     0    1,878   3,038    3,103    3,103   3,103
-   hold buffers                      0        0   1,971    2,569    3,264   3,936
-   port buffers, ties, slew          2       62     391      390      390     390
-   total                        38,974   41,404  46,816   47,433   48,128  48,800
-   ======================  ===========  =======  ======  =======  =======  ======
+   ====================  ===========  =======  ======  =======  =======  ======
+   Kind                  synthesized  3_place  4_cts   5_route  5_shift  6_eco
+   ====================  ===========  =======  ======  =======  =======  ======
+   logic and flops            37,184   37,030  36,685   36,640   36,640  36,640
+   clock gates                 1,788    1,788   1,788    1,788    1,788   1,788
+   clock buffers                   0        0   2,298    2,298    2,298   2,298
+   scan-enable tree                0      646     645      645      645     645
+   timing repair                   0    1,878   3,038    3,103    3,103   3,103
+   hold buffers                    0        0   1,971    2,569    3,264   3,936
+   ports, ties and slew            2       62     391      390      390     390
+   total                      38,974   41,404  46,816   47,433   48,128  48,800
+   ====================  ===========  =======  ======  =======  =======  ======
 
 .. table:: Top, cells by kind and stage
 
-   ======================  ===========  =======  ======  =======  =======  ======
-   Kind                    synthesized  3_place   4_cts  5_route  5_shift   6_eco
-   ======================  ===========  =======  ======  =======  =======  ======
-   logic, flops, macros         47,072   46,945  46,700   46,700   46,700  46,700
-   clock gates                   1,536    1,536   1,536    1,536    1,536   1,536
-   clock buffers                     0        0   2,100    2,100    2,100   2,100
-   scan additions                    0      674     674      674      674     674
-   stream buffers and ties           2    1,512   1,512    1,512    1,512   1,512
-   timing repair                     0    8,333   7,543    7,355    7,355   7,355
-   slew and load buffers             0      241     759   16,715   16,715  17,595
-   hold buffers                      0        0   5,959    7,518    8,010   8,036
-   port buffers                      0        0     332      332      332     332
-   total                        48,610   59,241  67,115   84,442   84,934  85,840
-   ======================  ===========  =======  ======  =======  =======  ======
+   =======================  ===========  =======  ======  =======  =======  ======
+   Kind                     synthesized  3_place  4_cts   5_route  5_shift  6_eco
+   =======================  ===========  =======  ======  =======  =======  ======
+   logic, flops, macros          47,072   46,945  46,700   46,700   46,700  46,700
+   clock gates                    1,536    1,536   1,536    1,536    1,536   1,536
+   clock buffers                      0        0   2,100    2,100    2,100   2,100
+   scan additions                     0      674     674      674      674     674
+   stream buffers and ties            2    1,512   1,512    1,512    1,512   1,512
+   timing repair                      0    8,333   7,543    7,355    7,355   7,355
+   slew and load buffers              0      241     759   16,715   16,715  17,595
+   hold buffers                       0        0   5,959    7,518    8,010   8,036
+   port buffers                       0        0     332      332      332     332
+   total                         48,610   59,241  67,115   84,442   84,934  85,840
+   =======================  ===========  =======  ======  =======  =======  ======
 
 The tile gains 25% in layout and the top 77%. Three additions stand out: the
 top's slew buffers at the route stage, the clock gates and their buffers, and
@@ -108,19 +108,19 @@ command's electrical check reads Liberty's and the SDC's slew, capacitance and
 fanout limits, and only one net broke one. The nets are not the long band
 nets that placement could have misjudged:
 
-.. table:: Top, ``load_slew`` buffers by net class (routed length at 6_final, HPWL at 3_place)
+.. table:: Top, ``load_slew`` buffers by net class (routed length at 6_final; ratio to the HPWL at 3_place)
 
-   ====================  ======  =======  ===========  ============  =====
-   Class                   Nets  Buffers  Median HPWL  Routed, HPWL  Ratio
-   ====================  ======  =======  ===========  ============  =====
-   band descriptor        1,468    3,976     121.7 um    249,561 um   1.07
-   block commands           168      327      82.1 um     14,545 um   1.04
-   scan                     174      422      20.1 um     31,622 um   2.68
-   configuration copies     130      163      11.1 um      4,441 um   1.22
-   clock and reset           18       54      84.9 um      3,083 um   1.61
-   stream                     2        2      99.3 um        208 um   1.05
-   others                 9,324   11,564       4.9 um    237,050 um   1.31
-   ====================  ======  =======  ===========  ============  =====
+   ====================  =====  =======  ===========  ============  =====
+   Class                 Nets   Buffers  Median HPWL  Routed        Ratio
+   ====================  =====  =======  ===========  ============  =====
+   band descriptor       1,468    3,976  121.7 um     249,561 um     1.07
+   block commands          168      327  82.1 um      14,545 um      1.04
+   scan                    174      422  20.1 um      31,622 um      2.68
+   configuration copies    130      163  11.1 um      4,441 um       1.22
+   clock and reset          18       54  84.9 um      3,083 um       1.61
+   stream                    2        2  99.3 um      208 um         1.05
+   others                9,324   11,564  4.9 um       237,050 um     1.31
+   ====================  =====  =======  ===========  ============  =====
 
 Most sit on short nets inside ``u_setup`` (5,579 buffers) and ``u_walker``
 (4,634), 10,518 of them driving a single pin, mostly the input of a full adder
@@ -152,26 +152,26 @@ mode at SS and FF together, and the shift stage the shift mode at FF.
 
 .. table:: Tile, hold buffers by path class and stage
 
-   ============================  =====  =======  =======  =====  =====
-   Class                         4_cts  5_route  5_shift  6_eco  Total
-   ============================  =====  =======  =======  =====  =====
-   scan hop (a flop's SI)          755      396      615    442  2,208
-   tile input pins                1,154      126       20    132  1,432
-   between different gates          42       62       59     92    255
-   other                            18       16        1      6     41
-   ============================  =====  =======  =======  =====  =====
+   =======================  =====  =======  =======  =====  =====
+   Class                    4_cts  5_route  5_shift  6_eco  Total
+   =======================  =====  =======  =======  =====  =====
+   scan hop (a flop's SI)     755      396      615    442  2,208
+   tile input pins          1,154      126       20    132  1,432
+   between different gates     42       62       59     92    255
+   other                       18       16        1      6     41
+   =======================  =====  =======  =======  =====  =====
 
 .. table:: Top, hold buffers by path class and stage
 
-   ============================  =====  =======  =======  =====  =====
-   Class                         4_cts  5_route  5_shift  6_eco  Total
-   ============================  =====  =======  =======  =====  =====
-   SRAM inputs                   2,882       10        2      0  2,894
-   scan hop                      1,150    1,073      306     22  2,551
-   input ports                   1,315      207       12      0  1,534
-   between gates or ungated        551      274      172      4  1,001
-   tile pins and other              56        0        0      0     56
-   ============================  =====  =======  =======  =====  =====
+   ========================  =====  =======  =======  =====  =====
+   Class                     4_cts  5_route  5_shift  6_eco  Total
+   ========================  =====  =======  =======  =====  =====
+   SRAM inputs               2,882       10        2      0  2,894
+   scan hop                  1,150    1,073      306     22  2,551
+   input ports               1,315      207       12      0  1,534
+   between gates or ungated    551      274      172      4  1,001
+   tile pins and other          56        0        0      0     56
+   ========================  =====  =======  =======  =====  =====
 
 The scan hops were stitched by location before the tree existed, so
 neighbours on a chain hang on different leaves of it. In the tile, 1,593 of
@@ -196,16 +196,16 @@ below 1.0's 1,502 blocks per kcycle, so 1.1 keeps both depths:
 
 .. table:: Throughput run with shallower tile queues (bench, RTL)
 
-   ========================  ==================  ==============
-   Descriptor, block queue   blocks per kcycle   latency cycles
-   ========================  ==================  ==============
-   8, 16 (1.0)                            1,502              38
-   7, 16                                  1,499              38
-   6, 16                                  1,493              38
-   4, 16                                  1,460              38
-   8, 12                                  1,499              38
-   8, 8                                   1,487              38
-   ========================  ==================  ==============
+   =======================  =================  ==============
+   Descriptor, block queue  blocks per kcycle  latency cycles
+   =======================  =================  ==============
+   8, 16 (1.0)                          1,502              38
+   7, 16                                1,499              38
+   6, 16                                1,493              38
+   4, 16                                1,460              38
+   8, 12                                1,499              38
+   8, 8                                 1,487              38
+   =======================  =================  ==============
 
 Every variant passed the bench's checks. Dispatch waits for the credits of
 every tile that a triangle reaches, so the two busiest tiles stall the walker

@@ -83,20 +83,29 @@ hold are the router's readings at the ECO stage (setup at SS, hold at FF).
 
 .. table:: Cost-down runs
 
-   ===  ==========================================  ======  ======  =======  =========  ===========
-   Run  Change                                      Tile    Top     Block    Full load  Top setup,
-                                                    cells   cells   cells    (mW)       hold (ps)
-   ===  ==========================================  ======  ======  =======  =========  ===========
-   1.0  release 1.0 rebuilt                         48,800  85,840  476,232  162.904    0.0, +10.4
-   C1   gates of 20 at both levels, noise cures     46,029  80,248  448,472  126.031    -154.9 at
-        off, tile scan order, ``BUFx4f`` roots                                          route
-   C2   top keeps its gates, tile roots sized,      43,200  70,476  416,068  124.095    0.0, -9.1
+   ===  ==========================================  ======  =======  =======  =========  ===========
+   Run  Change                                      Tile    Top      Block    Full load  Top setup,
+                                                    cells   cells    cells    (mW)       hold (ps)
+   ===  ==========================================  ======  =======  =======  =========  ===========
+   1.0  release 1.0 rebuilt                         48,800  85,840   476,232  162.904    0.0, +10.4
+   C1   gates of 20 at both levels, noise cures     46,029  80,248   448,472  126.031    -154.9 at
+        off, tile scan order, ``BUFx4f`` roots                                           route
+   C2   top keeps its gates, tile roots sized,      43,200  70,476   416,068  124.095    0.0, -9.1
         tile at high effort, pin budgets
-   C3   ``HB2xp67`` stream cells                    43,200  rejected                    -43.7, -0.1
-   C4   stream nets repairable, tile spare slack    42,767  75,929  418,057  127.271    0.0, +10.0
-   C5   1.1 outline, tile 138.888 um wide           stopped at detailed route (pins off tracks)
-   C6   1.1 outline, top scan order                 42,766  77,267  419,387  125.780    0.0, +8.5
-   ===  ==========================================  ======  ======  =======  =========  ===========
+   C3   ``HB2xp67`` stream cells                    43,200  not      not      not run    -43.7, -0.1
+                                                            counted  counted
+   C4   stream nets repairable, tile spare slack    42,767  75,929   418,057  127.271    0.0, +10.0
+   C5   1.1 outline, tile 138.888 um wide           42,766  stopped  not      not run    not run
+                                                            (pins)   counted
+   C6   1.1 outline, top scan order                 42,766  77,267   419,387  125.780    0.0, +8.5
+   C7   west pins inset from the band's rows        42,766  73,042   415,162  sign-off   0.0, +6.8
+   ===  ==========================================  ======  =======  =======  =========  ===========
+
+Run C7 moved the west pins, because in C6 the shape of ``scan_in[7]`` reached
+6 nm below the band's rows and the floorplan check failed. Its tile is C6's
+(the tile's placement came out byte-equal), and its top is laid out anew,
+which alone moved the top's hold buffers from 16,142 to 12,310. Sign-off run S6
+judges C7; its power is in the power note.
 
 Run C6's power is 9.87% idle and 41.20% quarter load of its full load, and
 every tile draws 11.21 to 11.42 mW at full load against 10.05 mW for the
@@ -109,10 +118,45 @@ tree now leaves wider gaps at FF.
 What limits the cell count
 --------------------------
 
-Run C6 is 19,387 cells over 1.1's bound of 400,000. Of the tile's 42,766
+Run C7 is 15,162 cells over 1.1's bound of 400,000. Of the tile's 42,766
 cells, 35,660 are its synthesized logic and flops; the layout adds 1,886
 gates and clock buffers, 511 scan-enable buffers, 2,843 timing repair cells
-and 1,474 hold buffers. The top's hold buffers doubled
-with the faster tiles. The three attempts on the count were the flow's
-additions (these runs), shallower queues (which cost throughput) and
+and 1,474 hold buffers. The top's hold buffers rose from 8,036 to 12,310
+(C7) and 16,142 (C6), of which 2,755 and 1,607 sit on the stream data and
+2,984 and 3,460 on the SRAM inputs, and they change by thousands from one
+layout of the top to the next. The attempts on the count so far were the
+flow's additions (these runs), shallower queues (which cost throughput) and
 synthesis and repair effort (high effort and spare slack in the tile).
+
+Hold buffers that the routed layouts no longer need
+---------------------------------------------------
+
+The hold repairs add buffers at the clock tree stage on placement wires and
+at every later stage, and never take one out. The router also pads ends that
+meet hold by less than its margin: in run C7 the tile's route stage added 490
+buffers with no hold violation left (worst +2.53 ps), and its shift stage 524
+with nothing under the 5 ps margin. To size what a removal step would gain, we
+took buffers out of copies of C7's routed databases in sessions of their own,
+routed and extracted the changed nets again and timed both modes at FF and SS,
+each level as the flow times it (the top on the tile's views, rewritten after
+the tile's edit). Buffers were chosen where the hold slack through them,
+charged for chains in series and for the wire ahead of each buffer, exceeded
+their delay by a 5 ps margin:
+
+.. table:: Hold buffers taken out of copies of run C7 (5 ps margin)
+
+   =====  ============  =======  =============  =============  ==============
+   Level  Hold buffers  Removed  Worst FF hold  Worst SS hold  Worst SS setup
+   =====  ============  =======  =============  =============  ==============
+   tile          1,474    1,054  +4.88 ps       +0.05 ps       +14.85 ps
+   top          12,310    7,165  +0.25 ps       +26.88 ps      0.00 ps
+   =====  ============  =======  =============  =============  ==============
+
+Every edit routed with no violation, and the block would hold 399,565 cells.
+With no margin (1,299 and 8,300 removed) 27 of the top's chains failed hold by
+up to 3.45 ps. These edits were not judged by the sign-off command, nor timed
+at TT or flat, and the margin left under the 400,000 bound is 435 cells, less
+than the top's hold count moves between layouts. A scripted step on the routed
+databases of both levels (tile first, its views rewritten, then the top), and
+a hold margin just under zero in the repairs, which ends the padding of ends
+that already meet hold, are the next attempts.
