@@ -21,6 +21,17 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 repair_design
+
+# SCAN ENABLE TREE
+# The constraints hold scan_en by case analysis, so the repair above sees no slew on its tree,
+# whose nets between levels cross the band. It is repaired once more with the case lifted.
+set scan_enable [get_ports -quiet scan_en]
+if {[info exists repair_scan_enable] && $repair_scan_enable && [llength $scan_enable] > 0} {
+  unset_case_analysis $scan_enable
+  repair_design
+  set_case_analysis 0 $scan_enable
+}
+
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental

@@ -28,6 +28,9 @@ set port_buffer_cell BUFx4f_ASAP7_75t_R
 
 # GLOBAL ROUTE
 set route_adjustment 0.2
+# The scan enable tree's nets between levels cross the band, so its slew is repaired on global
+# routes. In release 1.0 the router's noise cures had buffered them.
+set repair_scan_enable 1
 
 # REPAIR
 # Hold is repaired to zero, because the timer already takes the switching neighbours into hold.
