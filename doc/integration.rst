@@ -16,6 +16,13 @@ record Release 1.0). Its layouts are byte-equal to tile layout R6 and top
 layout V25, which sign-off run S5 judged first (run record Closure of the
 first full pass), so the figures below marked S5 are the release run's too.
 
+Release 1.1, in progress, keeps the ports, the interface and the constraints of
+the chip's side, and changes what these notes give in three places: the block
+is 572.832 x 272.700 um with tiles of 138.672 x 92.610 um, the bumps over it
+come to 7 rows of 14 on the same 40 um grid, and its power falls. Its figures
+are in the README and the run records until its own release run, after which
+these notes will give them.
+
 Views
 -----
 

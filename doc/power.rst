@@ -143,7 +143,7 @@ columns, the ratios and each tile's full-load range).
 .. table:: Power at SS, release netlists (mW)
 
    =======  =========  ===========  ==============  =============  =======
-   Load     Top cells  Eight tiles  Standard cells  SRAM estimate    Total
+   Load     Top cells  Eight tiles  Standard cells  SRAM estimate  Total
    =======  =========  ===========  ==============  =============  =======
    idle         8.568        5.520          14.088          1.200   15.288
    quarter     29.939       33.518          63.457          6.770   70.227
@@ -178,22 +178,51 @@ or nets of the top's own cells.
 
 .. table:: Ratios on the S4 netlists before and after the new full load
 
-   ========================  ==============  ======  ================
-   Full-load stream          Full load (mW)    Idle  Quarter load
-   ========================  ==============  ======  ================
+   ========================  ==============  ======  ===============
+   Full-load stream          Full load (mW)  Idle    Quarter load
+   ========================  ==============  ======  ===============
    R1 triangles (before)            107.652  12.92%  58.67% (missed)
-   small triangles, shape 4         161.111   8.63%            39.20%
-   ========================  ==============  ======  ================
+   small triangles, shape 4         161.111   8.63%           39.20%
+   ========================  ==============  ======  ===============
 
 .. table:: Netlist shares, S5 netlists (S4 in brackets)
 
-   =====  =================  ==================  ============
+   =====  =================  ==================  =============
    Level  Cells              Flops behind gates  SLVT
-   =====  =================  ==================  ============
+   =====  =================  ==================  =============
    tile   48,800 (48,800)    100.0% (100.0%)     0% (0%)
    top    85,840 (90,752)    94.9% (94.9%)       19.3% (11.8%)
    block  476,232 (481,144)  99.5% (99.5%)       3.5% (2.2%)
-   =====  =================  ==================  ============
+   =====  =================  ==================  =============
+
+Release 1.1 candidate
+---------------------
+
+``make power-ratios`` after sign-off run S7 of commit ``17e790e`` read the
+exports of runs S6 (tile, layout C7) and S7 (top, layout C8). These are not a
+release run's figures.
+
+.. table:: Power at SS, run S7 against release 1.0 (mW)
+
+   ========  =========  ===========  ==============  =============  =======
+   Load      Top cells  Eight tiles  Standard cells  SRAM estimate  Total
+   ========  =========  ===========  ==============  =============  =======
+   idle          8.396        3.791          12.187          1.200   13.387
+   quarter      27.760       23.022          50.782          6.770   57.551
+   full         33.885       89.742         123.626          6.776  130.402
+   1.0 full     36.224      125.176         161.400          6.776  168.176
+   ========  =========  ===========  ==============  =============  =======
+
+Full load falls by 23.4%, 28.3% in the tiles, where the clock gates and the
+buffers behind them went down from 1,788 and 2,298 to 555 and 1,331 a tile.
+Idle draws 9.86% and quarter load 41.08% of the new full load (limits 15% and
+45%), or 10.27% and 44.13% with the SRAM estimate. The ratios rose from 8.73%
+and 39.32% because full load fell further than the top's share of idle and
+quarter load. Every tile draws 11.10 to 11.30 mW at full load against
+9.952 mW for the busiest quarter-load tile (111.5%). ``make
+power-ratios-fault`` on the same netlists failed all five of its checks; its
+flat wedge drew 104.19 mW at full load, against which quarter load would be
+48.7%, over the 45%, where 1.0's wedge gave 44.7%.
 
 Power by unit
 -------------
@@ -213,7 +242,7 @@ reset registers and scan, each with its level's few unplaced cells.
 .. table:: Top cells by unit at SS, S4 netlists, new full load (mW)
 
    ==============  ====  =======  =====
-   Unit            Idle  Quarter   Full
+   Unit            Idle  Quarter  Full
    ==============  ====  =======  =====
    Input stage     0.84     0.65   0.77
    Setup           1.45     9.81  10.37

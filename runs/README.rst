@@ -600,6 +600,16 @@ placement stage. Cells are synthesized cells; area is the die.
      - 0 (router)
      - 48,401 and 36,629, 572.832 x 272.700
      - ``cost_down``
+   * - C8
+     - block, scan enable tree repaired on global routes (``17e790e``)
+     - GDS; sign-off S7 (top), tile of C7 (sign-off S6)
+     - 0.0 (router, top)
+     - 0 (router)
+     - +7.1 (router)
+     - 0 (router)
+     - 0 (router)
+     - 48,401 and 36,629, 572.832 x 272.700
+     - ``cost_down``
 
 From R1 on, slack is the sign-off command's (setup at SS, hold at FF, every mode and corner)
 unless marked as the router's own reading, and DRC is the sign-off deck's count. Runs R1 to
@@ -609,6 +619,11 @@ command's from runs of some checks only (record ``second_signoff``).
 The release run of commit ``7f9f34e`` started from a clean clone and rebuilt R6
 and V25, each final DEF byte-equal to the one S5 judged, and signed off both
 levels (record ``release``).
+
+Runs C1 to C8 are the cost-down runs of release 1.1, each of both levels at 8
+threads. Sign-off run S6 judged the tile of C7 (``SIGNOFF PASS``) and S7 the
+top of C8 (``SIGNOFF PASS``), both with ``--record``, so ``signoff.csv`` now
+holds their figures (record ``cost_down``).
 
 The CI runs of the landing, with short excerpts of the sign-off command's
 reports, are in ``landing_checks``.

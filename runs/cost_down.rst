@@ -98,14 +98,21 @@ hold are the router's readings at the ECO stage (setup at SS, hold at FF).
    C5   1.1 outline, tile 138.888 um wide           42,766  stopped  not      not run    not run
                                                             (pins)   counted
    C6   1.1 outline, top scan order                 42,766  77,267   419,387  125.780    0.0, +8.5
-   C7   west pins inset from the band's rows        42,766  73,042   415,162  sign-off   0.0, +6.8
+   C7   west pins inset from the band's rows        42,766  73,042   415,162  123.640    0.0, +6.8
+   C8   scan enable tree repaired on global routes  42,766  72,893   415,013  sign-off   0.0, +7.1
    ===  ==========================================  ======  =======  =======  =========  ===========
 
 Run C7 moved the west pins, because in C6 the shape of ``scan_in[7]`` reached
 6 nm below the band's rows and the floorplan check failed. Its tile is C6's
 (the tile's placement came out byte-equal), and its top is laid out anew,
 which alone moved the top's hold buffers from 16,142 to 12,310. Sign-off run S6
-judges C7; its power is in the power note.
+judged C7: the tile passed, and the top failed its electrical check alone, on
+17 scan enable buffer inputs at 385 ps against 320 ps at SS. The noise cures
+of 1.0 had buffered these nets, which cross the band between the tree's
+levels, and the repairs never see their slew, because the constraints hold
+``scan_en`` by case analysis. Run C8 repairs the tree once more on global
+routes with the case lifted (8 buffers on 4 nets), and sign-off run S7 judged
+its top. C7's power in the table is the sign-off exports' reading in S6.
 
 Run C6's power is 9.87% idle and 41.20% quarter load of its full load, and
 every tile draws 11.21 to 11.42 mW at full load against 10.05 mW for the
@@ -115,10 +122,50 @@ tile pins, 3,460 on the SRAM inputs, 2,138 on the input ports, 1,607 on the
 stream data and 3,932 on functional paths between gates, where the top's
 tree now leaves wider gaps at FF.
 
+Sign-off runs S6 and S7
+-----------------------
+
+S6 ran ``make signoff SIGNOFF_ARGS=--record JOBS=12`` at commit ``9078bb9``
+(layouts C7, 8 threads), and wrote the new figures into ``runs/signoff.csv``:
+
+::
+
+    SIGNOFF PASS rast_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF FAIL rhea_rast (not signed off): 28 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, faults, record
+    FAIL  electrical   11 of 13 items passed, 1711 s
+            fail slew/func/SS: 17 pins over; worst scan_enable_buffer_2_15/A 0.385 ns (at most 0.32), ...
+
+Every project check of the run passed but ``block-cells`` (415,162 cells).
+S7 judged the top of run C8 at commit ``17e790e`` with ``signoff run
+--record`` and then every project check that reads the top:
+
+::
+
+    SIGNOFF PASS rhea_rast: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    PASS  electrical   13 of 13 items passed, 1735 s
+    FAIL block (rast_tile x 8): 415013 cells (at most 400000)
+    full load: 123.626 mW of standard-cell power (at most 145 mW)
+    clk insertion 574.11 ps (limit 595) at u_tile1/u_lanes.base_quarter_q[0]$_DFFE_PP_/CLK
+    skew over 94492 flops and 3 SRAM clock pins 70.09 ps (limit 100), ...
+    ir-tiles: PASS: worst 1.847% (top worst VDD) against 3%
+
+Flat timing gave 0.0 ps at a lockup latch and +69.7 ps at the top's flops
+(func SS), and hold +11.7 ps at FF in both modes, against +3.0 ps and +2.8 ps
+in release 1.0. The top's figures: stream outputs +125.9 ps (setup, SS) and
++47.5 ps (hold, FF), hold +15.4 ps (func FF), IR 1.48% VDD and 1.33% VSS,
+138.8 mW on the workload by the command, clock pins at 43.7 ps (TT), DRC 0 on
+the windows judged, LVS pass, mutants 90% and 90%, coverage 100% and 100%.
+
+Tile figures of S6 (SS unless marked): setup +17.3 ps, hold +11.7 ps (FF),
+IR 0.25% VDD and 0.30% VSS, 9.98 mW on the workload, clock pins at 37.0 ps
+(TT), mutants 93% and 90%, coverage 100% and 100%. The earlier whole run of
+the tile at commit ``d69cb96`` judged the same layout and failed only its
+record check, because the figures of 1.0 still stood in ``runs/signoff.csv``.
+
 What limits the cell count
 --------------------------
 
-Run C7 is 15,162 cells over 1.1's bound of 400,000. Of the tile's 42,766
+Run C8 is 15,013 cells over 1.1's bound of 400,000. Of the tile's 42,766
 cells, 35,660 are its synthesized logic and flops; the layout adds 1,886
 gates and clock buffers, 511 scan-enable buffers, 2,843 timing repair cells
 and 1,474 hold buffers. The top's hold buffers rose from 8,036 to 12,310
