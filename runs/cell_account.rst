@@ -92,15 +92,10 @@ Slew buffers at the top's route stage
 -------------------------------------
 
 Of the 16,508 ``load_slew`` buffers in the top, 15,920 come at the route stage,
-from ``repair_design`` on global-route parasitics. The route log names the
-cause:
-
-::
-
-    [INFO RSZ-0034] Found 1 slew violations.
-    [INFO RSZ-0037] Found 662 long wires.
-    [INFO RSZ-9972] Found 16628 net(s) into or over blocks that need sharper edges.
-    [INFO RSZ-0038] Inserted 16578 buffers in 15761 nets.
+from ``repair_design`` on global-route parasitics. The route log (excerpt in
+``tools/``) counts one slew violation and 662 long wires before the repair,
+against 16,628 nets that it gives sharper edges, and then 16,578 buffers
+inserted on 15,761 nets.
 
 These are the router's noise cures, which give sharper edges to nets in a
 level that holds hardened blocks. No sign-off check asks for them: the

@@ -13,9 +13,9 @@ read on the sign-off command's exports).
 Changes
 -------
 
-* Noise cures off (R19). With ``set_signoff_parts -noise_cures 0`` the top's
-  route-stage ``repair_design`` adds a handful of buffers instead of 16,578,
-  and its worst setup on global routes stays where it was. The sign-off
+* Noise cures off (R19). With the router's noise cures off (a hook in
+  ``tools/``) the top's route-stage ``repair_design`` adds a handful of buffers
+  instead of 16,578, and its worst setup on global routes stays where it was. The sign-off
   command has no noise check, and its electrical check found one slew
   violation before these buffers.
 * Clock gate groups (R18). Synthesis puts up to 20 registers behind a tile

@@ -75,5 +75,5 @@ set grid_pin_layer M6
 set place_density 0.66
 set timing_driven 1
 # The tile meets its clock with room, so its placement and repairs trade slack for area and power.
-set spend_slack 1
+set slack_for_area 1
 set routing_adjustment 0.25
