@@ -286,15 +286,6 @@ if {[info exists late_gate_limit]} {
 # The tree builder starts the tree behind every leaf clock gate with the root buffer. Each such
 # buffer takes the smallest size of the list here, and the next step sizes it up where its slew
 # needs it, so that it is sized by its load.
-proc input_pin {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
-
 if {[info exists size_gate_roots] && $size_gate_roots} {
   set root_gates [dict keys $root_gate_sizes]
   set smallest [[ord::get_db] findMaster [lindex $cts_buffers 0]]

@@ -11,24 +11,6 @@ foreach line [split [read $fh] \n] {
 }
 close $fh
 
-proc output_iterm {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
-
-proc input_iterm {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
-
 # The pin after a chain's last flop: a lockup latch's D, or the output port past its buffers.
 proc tail_pin {element last} {
   set block [ord::get_db_block]
@@ -45,7 +27,7 @@ proc tail_pin {element last} {
     if {$driver eq "NULL" || ![matches_any [[[$driver getInst] getMaster] getName] $::buffer_cells]} {
       error "scan order: no way back from $element to [$last getName]"
     }
-    set pin [input_iterm [$driver getInst]]
+    set pin [input_pin [$driver getInst]]
     set net [$pin getNet]
   }
   return $pin

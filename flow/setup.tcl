@@ -122,3 +122,12 @@ proc matches_any {name patterns} {
   }
   return 0
 }
+
+proc input_pin {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
