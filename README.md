@@ -44,8 +44,8 @@ exported). The 1.1 column is sign-off run S6 of the tile (layout C7, commit
 `9078bb9`), sign-off run S7 of the top (layout C8, commit `17e790e`) and the
 project's checks on their exports after S7; it is not a release run. The tile
 did not change between the two commits, and the commits after `17e790e` change
-names and documents only: the tile rebuilt at `3263f9b` is byte-equal to the
-one that S6 judged.
+names, documents and one shared procedure only: both levels rebuilt at the
+head are byte-equal to the layouts that S6 and S7 judged.
 
 | Target | Limit | 1.0, release run | 1.1, runs S6 and S7 | Source | 1.1 |
 |---|---|---|---|---|---|
