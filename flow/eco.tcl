@@ -27,7 +27,7 @@ if {!$eco_done} {
   repair_and_reroute {
     repair_design
     repair_timing -setup -setup_margin $eco_setup_margin
-    repair_timing -hold -hold_margin $eco_hold_margin
+    repair_hold $eco_hold_margin
   } 6_eco_drc.rpt
 }
 extract_parasitics -ext_model_file $extraction_rules -for_timing

@@ -33,7 +33,7 @@ if {[info exists repair_scan_enable] && $repair_scan_enable && [llength $scan_en
 }
 
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

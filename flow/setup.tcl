@@ -76,6 +76,10 @@ proc hook {name} {
   }
 }
 
+# HOLD OPTIONS
+set hold_options {}
+hook hold
+
 proc read_lefs {} {
   global platform_dir tech_lef cell_lefs macro_lefs partition_lefs
   read_lef [file join $platform_dir $tech_lef]
@@ -121,6 +125,19 @@ proc matches_any {name patterns} {
     }
   }
   return 0
+}
+
+# HOLD REPAIR
+# The settings may free delay cells for hold alone, so setup and slew repair never pick them.
+proc repair_hold {margin} {
+  global hold_cells hold_options
+  if {[llength $hold_cells]} {
+    unset_dont_use $hold_cells
+  }
+  repair_timing -hold -hold_margin $margin {*}$hold_options
+  if {[llength $hold_cells]} {
+    set_dont_use $hold_cells
+  }
 }
 
 proc input_pin {inst} {

@@ -23,7 +23,7 @@ report_tns -min
 # Hold alone, without the router's own loop, whose slew and setup passes would read the shift
 # constraints and undo functional repairs.
 repair_and_reroute {
-  repair_timing -hold -hold_margin $eco_hold_margin
+  repair_hold $eco_hold_margin
 } 5_shift_drc.rpt
 extract_parasitics -ext_model_file $extraction_rules -for_timing
 

@@ -25,10 +25,12 @@ set route_adjustment 0.25
 
 # REPAIR
 # Hold is repaired to zero, because the timer already takes the switching neighbours into hold.
+# The routed stages keep 2 ps for the difference between this extraction and sign-off's.
 set setup_margin 10
 set hold_margin 0
 set eco_setup_margin 5
-set eco_hold_margin 5
+set eco_hold_margin 2
+set hold_cells {}
 
 # FILL
 set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}

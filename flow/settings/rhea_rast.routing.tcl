@@ -34,10 +34,14 @@ set repair_scan_enable 1
 
 # REPAIR
 # Hold is repaired to zero, because the timer already takes the switching neighbours into hold.
+# The routed stages keep 2 ps for the difference between this extraction and sign-off's.
 set setup_margin 10
 set hold_margin 0
 set eco_setup_margin 5
-set eco_hold_margin 5
+set eco_hold_margin 2
+# Hold is padded with the library's delay cells where one of them does the work of a string of
+# buffers, as at the input ports and the SRAM inputs.
+set hold_cells {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}
 
 # FILL
 set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
