@@ -137,9 +137,15 @@ proc tree_nets {net} {
   return $found
 }
 
+# A partition's clock pin brings the partition's own insertion after it, so a net that reaches
+# one is no leaf for an SRAM, which would then be clocked a whole tile tree early.
 proc leaf_net {net} {
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [matches_any [[[$iterm getInst] getMaster] getName] $::cts_buffers]} {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[$iterm isInputSignal] && [matches_any $master $::cts_buffers]} {
+      return 0
+    }
+    if {[info exists ::leaf_free_masters] && $master in $::leaf_free_masters} {
       return 0
     }
   }
