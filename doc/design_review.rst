@@ -231,7 +231,9 @@ review round. None was a target miss.
      - medium
      - chains stitched again leaf by leaf after the tree; the tile's
        descriptor and command pins held from 25 ps, as the top's band
-       repeaters give; the SRAM inputs keep theirs
+       repeaters give; hold repair pads only the ends that miss its margin,
+       2 ps on routed wires; the top pads with delay cells, one where a
+       string of buffers stood at its input ports and SRAM inputs
      - ``make cell-account`` (hold buffers by path class and stage), hold at
        FF in both modes in the sign-off runs and ``make flat-timing``
 

@@ -68,6 +68,10 @@ Changes
   fewer cells) and its placement and repairs trade spare slack for area. The
   top stays at the default effort: in two runs of the top alone on the same
   tile, at high effort its route stage ended at -95.8 ps against -48.9 ps.
+* Hold repair (R20, runs C9 to C11). The router padded every end that met
+  hold by less than its margin, as well as those that missed it. Only the
+  ends that miss are padded now (a hook in ``tools/``), the routed stages aim
+  at 2 ps instead of 5, and the top pads hold with the library's delay cells.
 * Queue depths. Shallower descriptor or block queues cost throughput (record
   ``cell_account``), so both stay.
 * Outline. The tile is 138.672 x 92.610 um, 3:2 at 58.03% of its netlist after
@@ -100,6 +104,10 @@ hold are the router's readings at the ECO stage (setup at SS, hold at FF).
    C6   1.1 outline, top scan order                 42,766  77,267   419,387  125.780    0.0, +8.5
    C7   west pins inset from the band's rows        42,766  73,042   415,162  123.640    0.0, +6.8
    C8   scan enable tree repaired on global routes  42,766  72,893   415,013  sign-off   0.0, +7.1
+   C9   hold repair pads only the ends that miss    41,652  68,797   402,013  not run    0.0, +4.3
+   C10  routed stages' hold margin 2 ps             41,575  67,323   399,923  not run    0.0, +2.1
+   C11  top pads hold with delay cells              41,575  64,478   397,078  not run    0.0, +2.2
+   C12  SRAM clock pins on flop leaves only         41,575  65,311   397,911  sign-off   0.0, +2.1
    ===  ==========================================  ======  =======  =======  =========  ===========
 
 Run C7 moved the west pins, because in C6 the shape of ``scan_in[7]`` reached
@@ -207,3 +215,67 @@ than the top's hold count moves between layouts. A scripted step on the routed
 databases of both levels (tile first, its views rewritten, then the top), and
 a hold margin just under zero in the repairs, which ends the padding of ends
 that already meet hold, are the next attempts.
+
+Hold repair of missed ends (runs C9 to C11)
+-------------------------------------------
+
+The stage logs of C7 and C8 showed that the padding is the router's own: its
+hold repair pads every end that meets hold by less than the margin "for
+coupling and variation", although the timer already takes the switching
+neighbours into hold (log excerpt ``hold_padding`` in ``tools/``). The router
+has an option to pad only the ends that miss, and a hook now gives it to every
+hold repair of the flow, which goes through one procedure in
+``flow/setup.tcl``. The routed stages aimed at 5 ps, a margin that the router
+itself reports as paid twice under the sign-off aim, and now aim at 2 ps,
+kept for the difference between the flow's extraction and sign-off's. At the
+top, an input port or an SRAM input needed a string of four or five
+``BUFx2`` (up to 80 ps at FF), and the delay cells ``HB1xp67`` to
+``HB4xp67`` do that work in one cell. The kit's don't-use list bars them with
+every ``xp`` cell, so the procedure frees them for hold repair alone.
+
+Each run is both levels from the tile's placement on, at 7 or 8 threads
+(the final DEFs of C11 at 7 and at 8 threads are byte-equal). Hold is the
+router's FF reading at the ECO stage, the worse of the two levels.
+
+.. table:: Hold buffers by path class at the top (``make cell-account``)
+
+   =============================  ======  =====  =====  =====
+   Class                          C8      C10    C11    C12
+   =============================  ======  =====  =====  =====
+   input port                      2,018  1,394    660    895
+   SRAM input                      2,975  1,611    686  1,226
+   functional, launch at an SRAM       0    888    428      0
+   output port                     2,605  1,005    380  1,025
+   scan hop                        1,421    455    300    313
+   others                          3,129    355    162    201
+   total                          12,148  5,708  2,616  3,660
+   =============================  ======  =====  =====  =====
+
+The tile keeps ``BUFx2`` for hold: its 299 hold
+buffers sit on 261 nets, one each.
+
+Trials not taken:
+
+* Margins just under zero in place of the option (the router's own hint):
+  tile 41,769, top 70,710, 404,862 in the block.
+* C10 without hold repair at the top's clock tree stage: 181 fewer cells at
+  the top, because the route stage then pads the same ends.
+* Delay cells free for every repair at both levels: 397,330 in the block,
+  and the tile's setup fell from +30.8 to +18.1 ps, because setup repair used
+  ``HB1xp67`` as a small buffer.
+* C10 with the tile's setup margin at 5 ps: the tile lost 246 cells and
+  20 ps of setup, and the top rose to 73,815 cells and missed setup by 1.3 ps.
+
+C11's new top placement put a clock leaf that drives tile 0's clock pin
+nearest to ``u_vq_ram``, and the step that joins the SRAMs' clock pins to the
+tree took it. The SRAM was then clocked at 258.7 ps at SS against 475.1 to
+536.1 ps at the flops, and ``make clock-insertion`` failed on a skew of
+277.4 ps, read on the exports of a sign-off run of the timing groups alone
+(``--only slack,electrical``), which passed. Run C12 keeps nets that reach a
+tile's clock pin out of that choice. Its tile is C11's, byte-equal, and its
+top carries 1,044 more hold cells, on the paths into and out of the SRAM that
+is now clocked with its flops.
+
+The removal of excess hold buffers from the routed databases (above) was not
+made a step of the flow: C11 leaves little to remove, since its repairs pad
+only the ends that miss.

@@ -4,18 +4,18 @@ rast_tile,bench_lanes,32
 rast_tile,bench_latency_cycles,38
 rast_tile,bench_workload_from_ns,309
 rast_tile,bench_workload_to_ns,3138
-rast_tile,cell_area_um2,7787.69
+rast_tile,cell_area_um2,7696.49
 rast_tile,core_area_um2,12347.5
 rast_tile,die_area_um2,12842.4
 rast_tile,excepted_endpoints,0
 rast_tile,exceptions,2
-rast_tile,hold_slack_ns,0.011698
+rast_tile,hold_slack_ns,0.003076
 rast_tile,period_ns,0.943
-rast_tile,power_mw,9.98394
-rast_tile,setup_slack_ns,0.017277
+rast_tile,power_mw,9.87275
+rast_tile,setup_slack_ns,0.033143
 rast_tile,synth_cells,36629
 rast_tile,timed_endpoints,43730
-rast_tile,wire_length_um,253948
+rast_tile,wire_length_um,252840
 rhea_rast,bench_blocks_per_kcycle,1502
 rhea_rast,bench_lanes,32
 rhea_rast,bench_latency_cycles,38
