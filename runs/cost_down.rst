@@ -104,10 +104,10 @@ hold are the router's readings at the ECO stage (setup at SS, hold at FF).
    C6   1.1 outline, top scan order                 42,766  77,267   419,387  125.780    0.0, +8.5
    C7   west pins inset from the band's rows        42,766  73,042   415,162  123.640    0.0, +6.8
    C8   scan enable tree repaired on global routes  42,766  72,893   415,013  sign-off   0.0, +7.1
-   C9   hold repair pads only the ends that miss    41,652  68,797   402,013  not run    0.0, +4.3
-   C10  routed stages' hold margin 2 ps             41,575  67,323   399,923  not run    0.0, +2.1
-   C11  top pads hold with delay cells              41,575  64,478   397,078  not run    0.0, +2.2
-   C12  SRAM clock pins on flop leaves only         41,575  65,311   397,911  sign-off   0.0, +2.1
+   C9   hold repair pads only the ends that miss    41,652  68,797   402,005  not run    0.0, +4.3
+   C10  routed stages' hold margin 2 ps             41,575  67,323   399,915  not run    0.0, +2.1
+   C11  top pads hold with delay cells              41,575  64,478   397,070  not run    0.0, +2.2
+   C12  SRAM clock pins on flop leaves only         41,575  65,311   397,903  sign-off   0.0, +2.1
    ===  ==========================================  ======  =======  =======  =========  ===========
 
 Run C7 moved the west pins, because in C6 the shape of ``scan_in[7]`` reached
@@ -257,10 +257,10 @@ buffers sit on 261 nets, one each.
 Trials not taken:
 
 * Margins just under zero in place of the option (the router's own hint):
-  tile 41,769, top 70,710, 404,862 in the block.
+  tile 41,769, top 70,710, 404,854 in the block.
 * C10 without hold repair at the top's clock tree stage: 181 fewer cells at
   the top, because the route stage then pads the same ends.
-* Delay cells free for every repair at both levels: 397,330 in the block,
+* Delay cells free for every repair at both levels: 397,322 in the block,
   and the tile's setup fell from +30.8 to +18.1 ps, because setup repair used
   ``HB1xp67`` as a small buffer.
 * C10 with the tile's setup margin at 5 ps: the tile lost 246 cells and

@@ -30,7 +30,7 @@ rhea_rast,exceptions,8
 rhea_rast,hold_slack_ns,0.007265
 rhea_rast,max_delays_ns,5.943
 rhea_rast,period_ns,0.943
-rhea_rast,power_mw,57.7789
+rhea_rast,power_mw,136.761
 rhea_rast,setup_slack_ns,0.015752
 rhea_rast,synth_cells,48595
 rhea_rast,timed_endpoints,50844
