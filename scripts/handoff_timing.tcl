@@ -62,20 +62,24 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
 
 # PORT SLACK
 # with_output_to_variable runs its body in a scope of its own, so each command goes in with its values.
-# The worst slack of each path group, from the inputs and to the outputs, for setup and hold.
+# The worst slack of each path group at every port, from the inputs and to the outputs, for setup
+# and hold. A budget that is off on a port away from the worst path must show too.
 proc port_slack {side delay} {
-  set option [expr {$side eq "from" ? [list -from [all_inputs -no_clocks]] : [list -to [all_outputs]]}]
-  with_output_to_variable text [list report_checks {*}$option -path_delay $delay -digits 3]
+  set ports [expr {$side eq "from" ? [all_inputs -no_clocks] : [all_outputs]}]
   set found {}
-  set group ""
-  foreach line [split $text "\n"] {
-    regexp {^Path Group: (\S+)} $line -> group
-    if {[regexp {^\s*(-?[0-9.]+)\s+slack \((MET|VIOLATED)\)} $line -> slack]} {
-      if {$group eq ""} {
-        error "report_checks gave a slack without a path group"
+  foreach port $ports {
+    set name [get_full_name $port]
+    with_output_to_variable text [list report_checks -$side $port -path_delay $delay -digits 3]
+    set group ""
+    foreach line [split $text "\n"] {
+      regexp {^Path Group: (\S+)} $line -> group
+      if {[regexp {^\s*(-?[0-9.]+)\s+slack \((MET|VIOLATED)\)} $line -> slack]} {
+        if {$group eq ""} {
+          error "report_checks gave a slack without a path group at $name"
+        }
+        dict set found [list $name $group] $slack
+        set group ""
       }
-      dict set found $group $slack
-      set group ""
     }
   }
   return $found
@@ -84,8 +88,8 @@ proc port_slack {side delay} {
 set slacks {}
 foreach side {from to} {
   foreach delay {max min} {
-    dict for {group slack} [port_slack $side $delay] {
-      dict set slacks "$side $delay $group" $slack
+    dict for {key slack} [port_slack $side $delay] {
+      dict set slacks [list $side $delay {*}$key] $slack
     }
   }
 }
@@ -153,26 +157,36 @@ foreach line $reference {
       }
     }
     slack {
-      dict set expected [lrange $line 1 3] [lindex $line 4]
+      dict set expected [lrange $line 1 4] [lindex $line 5]
     }
   }
 }
+# The worst of each side, delay and group is printed, and every port is judged.
+set worst {}
 dict for {key slack} $expected {
   if {![dict exists $slacks $key]} {
     lappend problems "no path for {$key}, which has $slack ps in the reference"
     continue
   }
   set gap [expr {[dict get $slacks $key] - $slack}]
-  puts [format "slack %-24s %10.3f ps, reference %10.3f ps, gap %+.3f" $key [dict get $slacks $key] $slack $gap]
+  set summary [lreplace $key 2 2]
+  if {![dict exists $worst $summary] || $slack < [lindex [dict get $worst $summary] 1]} {
+    dict set worst $summary [list [dict get $slacks $key] $slack $gap [lindex $key 2]]
+  }
   # An exception's own group, such as the resets' maximum delay that ignores clock latency, counts
   # a reference pin's arrival differently from a plain number, so its gap is shown only.
-  if {[lindex $key 2] ni $clocks} {
+  if {[lindex $key 3] ni $clocks} {
     continue
   }
   if {abs($gap) > $tolerance} {
     lappend problems [format "{%s} has %.3f ps against %.3f ps in the reference" $key [dict get $slacks $key] $slack]
   }
 }
+dict for {summary values} $worst {
+  lassign $values slack reference gap port
+  puts [format "slack %-24s %10.3f ps, reference %10.3f ps, gap %+.3f at %s" $summary $slack $reference $gap $port]
+}
+puts "ports compared: [dict size $expected] slacks"
 dict for {key slack} $slacks {
   if {![dict exists $expected $key]} {
     lappend problems "{$key} has a path that the reference has not"
