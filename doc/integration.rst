@@ -1,27 +1,25 @@
 Rhea-RAST integration notes
 ===========================
 
-Rhea-RAST is delivered as one hard block, ``rhea_rast``, 590.112 x 278.100 um.
-It holds eight copies of the hardened tile ``rast_tile`` (142.992 x 95.310 um),
+Rhea-RAST is delivered as one hard block, ``rhea_rast``, 572.832 x 272.700 um.
+It holds eight copies of the hardened tile ``rast_tile`` (138.672 x 92.610 um),
 three SRAM macros (``fakeram7_64x256``) and the top's own logic in a band
 between the two tile rows. These notes give what the chip team needs to place,
 clock, constrain, power and test it. The behaviour at the ports is in the
 interface note, which these notes do not repeat.
 
-Every figure names the run that made it. This is release 1.0, commit
-``7f9f34e``. Its release run, from a clean clone, rebuilt both levels, signed
-both off (``SIGNOFF PASS rast_tile`` and ``SIGNOFF PASS rhea_rast`` with the
-release bars), ran the project's checks and built the hand-off views (run
-record Release 1.0). Its layouts are byte-equal to tile layout R6 and top
-layout V25, which sign-off run S5 judged first (run record Closure of the
-first full pass), so the figures below marked S5 are the release run's too.
-
-Release 1.1, in progress, keeps the ports, the interface and the constraints of
-the chip's side, and changes what these notes give in three places: the block
-is 572.832 x 272.700 um with tiles of 138.672 x 92.610 um, the bumps over it
-come to 7 rows of 14 on the same 40 um grid, and its power falls. Its figures
-are in the README and the run records until its own release run, after which
-these notes will give them.
+Every figure names the run that made it. This is release 1.1, commit
+``248f2ed``, a cost-down of release 1.0 with the same RTL, ports, interface and
+constraints on the chip's side. Its release run, from a clean clone, rebuilt
+both levels, signed both off (``SIGNOFF PASS rast_tile`` and ``SIGNOFF PASS
+rhea_rast`` with the release bars), ran the project's checks and built the
+hand-off views (run record Release 1.1). Its layouts are byte-equal to layout
+C12 of both levels, which sign-off runs S8 (tile) and S9 (top) judged first
+(run record Cost-down runs for release 1.1), so the figures below marked S8 or
+S9 are the release run's too. The top's sign-off power and IR drop are the
+release run's own, because S9 left the tiles out of them. Release 1.0 (commit
+``7f9f34e``, tag ``release-1.0``) is described by these notes at that commit
+and by the run record Release 1.0.
 
 Views
 -----
@@ -29,7 +27,7 @@ Views
 ``make handoff`` writes the views of both levels into ``build/handoff``, one
 folder a level, and checks each of them by reading it back with a tool that
 would use it. The views are never committed. The figures and checks of this
-section are from the release run at commit ``7f9f34e``.
+section are from the release run at commit ``248f2ed``.
 
 .. list-table::
    :header-rows: 1
@@ -80,7 +78,7 @@ One group of paths reads differently. In shift mode the resets have a maximum
 delay to the outputs that ignores clock latency, and the signed-off constraints
 then count the output budget without its reference register's arrival, which a
 plain number cannot repeat. The hand-off reading of that group is optimistic by
-the arrival (301 ps at FF to 485 ps at SS in the release run, with 2,252 ps of
+the arrival (304 ps at FF to 487 ps at SS in the release run, with 2,448 ps of
 slack left in the signed-off reading at SS), so the check prints its gap and
 does not judge it.
 
@@ -88,9 +86,10 @@ What ``make handoff`` checks:
 
 * The timer (OpenSTA) times each level at each mode and corner twice, once with
   the signed-off constraints and the layout's own files and once with the
-  hand-off netlist, SPEF, tile model and stand-alone SDC. The worst slack of
-  each clock's paths from and to the ports must agree within 0.5 ps (in the release
-  run every pair agrees within 0.001 ps).
+  hand-off netlist, SPEF, tile model and stand-alone SDC. At every port, the
+  worst slack of each clock's paths from or to it must agree within 0.5 ps, for
+  setup and for hold (in the release run 984 slacks in each functional-mode
+  session of the tile and 3,276 of the top, every one within 0.5 ps).
 * The router links each level's LEF and Liberty at each corner into a netlist
   with one instance of the block, and every port must have a pin, the supply
   pins must be VDD and VSS, and paths into and out of the model must be timed.
@@ -102,7 +101,7 @@ What ``make handoff`` checks:
 * The manifest lists every expected view and fails on an empty one.
 
 In the release run, with ``THREADS=3`` beside the tile's sign-off run,
-``make handoff`` took 16 minutes and wrote 32 files (699 MB). Every check
+``make handoff`` took 22 minutes and wrote 32 files (654 MB). Every check
 passed. ``make handoff-fault`` shows each check failing on a bad copy of its
 input, and did so on the release run's views.
 
@@ -121,11 +120,11 @@ between holds the SRAMs and the top's logic. Layers up to M7 carry the block's
 signals, and the abstract blocks M1 to M9 over the whole die, so the chip routes
 no wire over the block.
 
-Every port on the west edge is on M4, between y = 99.18 and 168.01 um. Each
+Every port on the west edge is on M4, between y = 98.70 and 174.06 um. Each
 stream leaves the die edge that its tile faces, on M5, with its own buffer (or
 tie cell for the four zero bits) in a strip of rows between the tile and the
-edge. Positions from the final DEF of layout V25, where every signal pin stands
-where it stood in V17:
+edge. Positions are from the final DEF of layout C12. Every stream's pins lie
+further west over their tile than in 1.0, as do the tile's own output pins:
 
 .. list-table::
    :header-rows: 1
@@ -137,35 +136,35 @@ where it stood in V17:
    * - ``blk0_*``
      - ``u_tile0``
      - north
-     - 74.028 to 143.388
+     - 4.764 to 90.924
    * - ``blk1_*``
      - ``u_tile1``
      - north
-     - 221.292 to 290.700
+     - 147.756 to 233.964
    * - ``blk2_*``
      - ``u_tile2``
      - north
-     - 368.652 to 438.012
+     - 290.748 to 376.908
    * - ``blk3_*``
      - ``u_tile3``
      - north
-     - 515.916 to 585.324
+     - 433.740 to 519.948
    * - ``blk4_*``
      - ``u_tile4``
      - south
-     - 74.028 to 143.388
+     - 4.764 to 90.924
    * - ``blk5_*``
      - ``u_tile5``
      - south
-     - 221.292 to 290.700
+     - 147.756 to 233.964
    * - ``blk6_*``
      - ``u_tile6``
      - south
-     - 368.652 to 438.012
+     - 290.748 to 376.908
    * - ``blk7_*``
      - ``u_tile7``
      - south
-     - 515.916 to 585.324
+     - 433.740 to 519.948
 
 The stream numbering follows the interface note: stream ``(bx mod 4) + 4*(by
 mod 2)``, so a shader cluster facing column c of the die takes streams c and
@@ -187,46 +186,50 @@ and 100 ps of skew over the flops of both clocks and the SRAM clock pins, at
 SS. The figures below are late arrivals of the rising edge with the 5% late
 derate and the port's driver (``BUFx4_ASAP7_75t_R``) included, read flat
 across both levels. Both columns come from ``make clock-insertion``, at SS and
-with ``CLOCK_CORNER=FF``, run for these notes at commit ``47f711f`` on the
-netlists and parasitics that S5 exported. The SS column is the clock check of
-run S5 that the plan gives (Clock tree budget), and FF meets the SS limits too.
+with ``CLOCK_CORNER=FF``, run for these notes at commit ``5a34e2e`` on the
+netlists and parasitics that S8 and S9 exported. The SS column equals the clock
+check of the project's checks on the S9 exports, and FF meets the SS limits
+too.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure, run S5 layouts
+   * - Figure, S8 and S9 exports
      - SS
      - FF
    * - ``clk`` to the latest core flop
-     - 565.68 ps (limit 595)
-     - 359.19 ps
+     - 531.44 ps (limit 595)
+     - 339.72 ps
    * - ``clk`` to the earliest core flop
-     - 483.37 ps
-     - 311.07 ps
+     - 477.37 ps
+     - 296.59 ps
    * - ``clk`` to the ``reg_clk`` flops
-     - 502.17 to 511.11 ps (limit 714)
-     - 317.23 to 325.72 ps
+     - 501.42 to 506.22 ps (limit 714)
+     - 318.78 to 322.39 ps
    * - skew over 94,492 flops and 3 SRAM clock pins
-     - 82.31 ps (limit 100)
-     - 48.12 ps
+     - 62.89 ps (limit 100)
+     - 46.34 ps
    * - ``clk`` to the tiles' clock pins
-     - 247.07 to 282.34 ps
-     - 168.03 to 196.15 ps
+     - 238.32 to 257.13 ps
+     - 163.95 to 183.47 ps
    * - SRAM clock pins
-     - 518.55 to 521.01 ps
-     - 327.63 to 331.58 ps
+     - 468.55 to 528.43 ps
+     - 307.30 to 342.93 ps
 
-The latest flop is in ``u_tile4`` at both corners and the earliest is one of
-the top's own. The SRAM clock pins hang on leaf nets of the ungated tree and
-arrive among the top's flops, which are clocked at 483.37 to 526.10 ps at SS.
+The latest flop is one of the top's own at both corners, and the earliest is
+in ``u_tile0``. The top's flops are clocked at 478.97 to 531.44 ps at SS. Each
+SRAM clock pin hangs on the nearest leaf net of the flops' tree, and since
+layout C12 never on a net that reaches a tile's clock pin. ``u_vq_ram`` and
+``u_pb_ram1`` arrive among the top's flops (525.55 and 528.43 ps at SS), and
+``u_pb_ram0`` at 468.55 ps is the early end of the skew at SS.
 
 The shader clusters balance their clocks to the registers at the stream ports,
 and the chip's own logic on the triangle and register interfaces to the
 registers there. ``make port-registers`` follows every input port to the
 registers that capture it and every output port back to the registers that
 launch it, in the same flat reading. We ran it for these notes at the same
-commit on the netlists and parasitics that S5 exported, at SS and FF. The
-table gives the late arrival, earliest to latest, at those registers.
+commit on the netlists and parasitics that S8 and S9 exported, at SS and FF.
+The table gives the late arrival, earliest to latest, at those registers.
 
 .. list-table::
    :header-rows: 1
@@ -237,73 +240,74 @@ table gives the late arrival, earliest to latest, at those registers.
      - FF (ps)
    * - ``tri_valid``, ``tri_data`` in
      - 260
-     - 498.47 to 518.16
-     - 318.39 to 329.99
+     - 500.36 to 511.40
+     - 319.35 to 326.05
    * - ``tri_ready`` out
      - 2
-     - 486.40 to 498.55
-     - 315.01 to 318.48
+     - 497.79 to 502.80
+     - 322.22 to 325.32
    * - ``s_axil_*`` in (``reg_clk``)
      - 179
-     - 502.17 to 511.11
-     - 317.23 to 325.72
+     - 501.42 to 506.22
+     - 318.78 to 322.39
    * - ``s_axil_*`` out (``reg_clk``)
      - 38
-     - 502.24 to 510.32
-     - 317.31 to 325.02
+     - 501.62 to 503.03
+     - 318.78 to 320.25
    * - ``reg_phase`` out
      - 1
-     - 486.18
-     - 314.77
+     - 497.80
+     - 322.22
    * - ``blk0_ready`` in, ``blk0_*`` out
      - 11, 157
-     - 549.49 to 561.42
-     - 347.27 to 354.58
+     - 490.64 to 501.35
+     - 306.01 to 313.94
    * - ``blk1_*``
      - 11, 157
-     - 515.71 to 527.64
-     - 321.81 to 329.13
+     - 505.34 to 516.04
+     - 313.30 to 321.23
    * - ``blk2_*``
      - 11, 157
-     - 533.42 to 545.35
-     - 334.42 to 341.74
+     - 493.94 to 504.65
+     - 309.50 to 317.44
    * - ``blk3_*``
      - 11, 157
-     - 533.22 to 545.15
-     - 340.93 to 348.25
+     - 510.86 to 521.57
+     - 326.35 to 334.29
    * - ``blk4_*``
      - 11, 157
-     - 549.95 to 561.88
-     - 347.71 to 355.03
+     - 494.06 to 504.76
+     - 309.01 to 316.95
    * - ``blk5_*``
      - 11, 157
-     - 512.25 to 524.18
-     - 318.75 to 326.07
+     - 507.07 to 517.78
+     - 314.91 to 322.85
    * - ``blk6_*``
      - 11, 157
-     - 533.62 to 545.55
-     - 334.60 to 341.92
+     - 493.80 to 504.51
+     - 309.47 to 317.40
    * - ``blk7_*``
      - 11, 157
-     - 533.31 to 545.24
-     - 341.01 to 348.33
+     - 510.20 to 520.90
+     - 325.77 to 333.70
 
 A stream's registers are the input and output registers of its tile. The
-valid also passes a reset gate, fed by a synchronizer flop of the top (497.58
-to 500.30 ps at SS, 321.43 to 327.22 ps at FF), which the script lists with
-the outputs and the table leaves out. The early arrivals are about 78 ps below
-the late ones at SS and 45 ps at FF (5% derates both ways), for example
-470.43 ps and 302.34 ps at the earliest register of ``blk0_ready``.
+valid also passes a reset gate, fed by a synchronizer flop of the top (494.69
+to 502.82 ps at SS, 320.72 to 327.51 ps at FF), which the script lists with
+the outputs and the table leaves out. The early arrivals are about 74 ps below
+the late ones at SS and 43 ps at FF (5% derates both ways), for example
+422.72 ps and 269.22 ps at the earliest register of ``blk0_ready``.
 
-The streams now spread wider than in S4. At SS the tile registers of
-``blk5_*`` arrive from 512.25 ps and those of ``blk4_*`` up to 561.88 ps
-(566.98 to 586.76 ps over all streams in S4), because each tile's clock pin
-now sits on the net that fed its leaf buffer (plan, Clock tree budget).
+The streams spread less than in 1.0. At SS the tile registers of ``blk0_*``
+arrive from 490.64 ps and those of ``blk3_*`` up to 521.57 ps, 30.93 ps apart
+(512.25 to 561.88 ps over all streams in 1.0), and the tiles' clock pins
+arrive within 18.81 ps of each other against 35.27 ps in 1.0.
 
 In shift mode ``scan_clk`` (100 MHz) drives the core root in place of ``clk``,
 and the register root then passes the core clock undivided. Shift-mode
 insertion has not been measured. Shift timing passes at both corners (flat
-timing of S5, setup +2,242 ps and hold +33.41 ps at SS, hold +2.83 ps at FF).
+timing of the project's checks on the S9 exports, setup +2,441 ps and hold
++25.23 ps at SS, hold +3.06 ps at FF).
 
 Port timing
 -----------
@@ -352,13 +356,15 @@ be driven by ``BUFx4_ASAP7_75t_R`` and every output to drive 5 fF.
      - 2 ns
 
 Minimum delays are 0 on every port. The resets get a maximum delay of 943 ps
-to their synchronizer flops and no hold check. In S5 the sign-off command's
+to their synchronizer flops and no hold check. In S9 the sign-off command's
 slack check of the top passed at every mode and corner, with the stream
-outputs at +162.6 ps of setup at SS (``blk4_valid``) and +43.8 ps of hold at
-FF (``blk5_data[7]``). Our flat timing of S5 reads that hold at +2.99 ps, the
-least in functional mode. It takes the reference register near the mean
-arrival of the flops of both levels, which lies later than the mean of the
-top's flops that sign-off takes, so its output hold reads lower.
+outputs at +187.3 ps of setup at SS (``blk4_data[144]``) and +48.0 ps of hold
+at FF (``blk7_data[81]``). Our flat timing on the S9 exports reads no hold of
+the top's endpoints, the outputs included, below +7.26 ps at FF. It takes the
+reference register near the mean arrival of the flops of both levels, which
+lies later than the mean of the top's flops that sign-off takes, so its output
+hold reads lower. Its least hold in functional mode, +3.06 ps, is on one scan
+hop inside every tile.
 
 Every output comes from a register, except the AXI4-Lite response codes (always
 OKAY) and the four top bits of every beat, which are tied low. ``tri_ready``,
@@ -439,10 +445,11 @@ number of times, as its table gives.
 
 The lengths are from the chain tables of the final layouts
 (``build/rhea_rast/layout/scan_chains.txt`` and the tile's, copied into the
-hand-off). V25 was stitched again by location, so its chain order differs
-from V17's, and its chains have the same lengths. ``make scan-shift`` shifted
-every chain with its exact length and inversion on the final netlists of V25
-and R6, the layouts that S5 judged.
+hand-off). In 1.1 every chain is stitched again after the clock tree, leaf by
+leaf, so its order differs from 1.0's, and its length is the same. In the
+project's checks on the S9 exports, ``make scan-shift`` shifted every chain
+with its exact length and inversion on the final netlists of layout C12 of
+both levels, the layouts that S8 and S9 judged.
 
 To shift, set ``scan_mode`` to 1 (while both resets are asserted) and
 ``scan_en`` to 1, and clock ``scan_clk`` at up to 100 MHz, the rate that the
@@ -453,8 +460,9 @@ timing and the pattern set are not part of this hand-off.
 Power
 -----
 
-The power and IR figures below are from run S5 on the full-load workload that
-the testbench notes define (``+test=workload``, Runs): a dense stream of small
+The power and IR figures below are from the release run (S8's for the tile)
+and the project's checks in it, on the full-load workload that the
+testbench notes define (``+test=workload``, Runs): a dense stream of small
 triangles, one every 4 cycles, each giving every tile one block, so that every
 tile is busy. It replaced the workload of run S4, under which a tile drew less
 at full load than a busy tile under quarter load.
@@ -462,38 +470,39 @@ at full load than a busy tile under quarter load.
 .. list-table::
    :header-rows: 1
 
-   * - Figure, run S5, SS (0.63 V, 100 C)
+   * - Figure, release run, SS (0.63 V, 100 C)
      - Value
-   * - block power on the workload, sign-off
-     - 173.37 mW
+   * - block power on the workload, as sign-off counts it
+     - 136.76 mW
    * - of which the top's own standard cells
-     - 33.80 mW
-   * - of which the eight tiles, 14.068 mW each by the tile's own run
-     - 112.55 mW
+     - 30.70 mW
+   * - of which the eight tiles, 9.873 mW each by the tile's own run
+     - 78.98 mW
    * - of which the three SRAMs
-     - 27.02 mW
+     - 27.08 mW
    * - current per rail at full load, at 0.63 V
-     - 275 mA on VDD and on VSS
+     - 217 mA on VDD and on VSS
    * - current per rail at 1.25 times full load, the IR case
-     - 344 mA
+     - 271 mA
 
 Sign-off counts each SRAM at what its typical Liberty gives for the workload's
 activity (about 3.0 mW) plus the 6.0 mW that the requirement states for an
-enabled macro, and each tile at the 14.068 mW of the tile's own run. Our own
-power check (``make power-ratios`` on the netlists and SS parasitics that S5
-exported) reads the tiles in the block under the top's stream at 15.54 to
-15.72 mW each, 125.18 mW for the eight, and the top's own cells at 36.22 mW,
-161.40 mW of standard cells in all, with an SRAM estimate of 6.78 mW (6 mW
-times each macro's enabled share plus 0.4 mW). Idle draws 8.73% and quarter
-load 39.32% of full-load standard-cell power, against 15% and 45%.
+enabled macro, and each tile at the 9.873 mW of the tile's own run.
 
-The tiles therefore draw 12.6 mW more in the block than sign-off counts for
-them. With our check's tiles in place of the tile's own run, sign-off's block
-figure becomes 186.0 mW, or 295 mA per rail at full load and 369 mA at 1.25
-times, and that is the figure to plan with.
+Our own power check (``make power-ratios`` on the netlists and SS parasitics
+that the release run exported) reads the tiles in the block under the top's stream
+at 10.97 to 11.18 mW each, 88.74 mW for the eight, and the top's own cells at
+32.63 mW, 121.37 mW of standard cells in all, with an SRAM estimate of
+6.78 mW (6 mW times each macro's enabled share plus 0.4 mW). Idle draws 9.88%
+and quarter load 41.04% of full-load standard-cell power, against 15% and 45%.
+
+The tiles therefore draw 9.76 mW more in the block than sign-off counts for
+them. With our check's tiles in place of the tile's own run, the block comes
+to 146.52 mW, or 233 mA per rail at full load and 291 mA at 1.25 times, and
+that is the figure to plan with.
 
 The chip's bumps are assumed on a 40 um grid over the whole block, 7 rows of
-15, VDD and VSS alternating in both directions (53 VDD and 52 VSS), each fed as
+14, VDD and VSS alternating in both directions (49 VDD and 49 VSS), each fed as
 a 1.6 um square on the M9 strap under it. ``make power-sources`` writes their
 positions from the top's DEF into ``build/rhea_rast/power_sources.toml``.
 
@@ -508,47 +517,53 @@ current, so we multiply its figures by 1.25 for the IR case.
 .. list-table::
    :header-rows: 1
 
-   * - IR drop, run S5
+   * - IR drop
      - VDD
      - VSS
      - Share
    * - tile, sign-off, at the workload's power
-     - 0.40% (2.53 mV)
-     - 0.38% (2.40 mV)
+     - 0.27% (1.68 mV)
+     - 0.27% (1.68 mV)
      - 0.8%
    * - top, sign-off, at the workload's power
-     - 1.46% (9.19 mV)
-     - 1.43% (8.99 mV)
+     - 1.29% (8.15 mV)
+     - 1.32% (8.30 mV)
      - 1.6%
-   * - top, sign-off, times 1.25
-     - 1.82%
-     - 1.78%
+   * - tile, at 1.25 times full load (``make ir-tiles``)
+     - 0.468%
+     - 0.378%
+     - 1.0%
+   * - top, sign-off's drop map times 1.25 (``make ir-tiles``)
+     - 1.617%
+     - 1.647%
      - 2.0%
-   * - worst tile placement, top and tile added (``make ir-tiles``)
-     - 1.995% at ``u_tile5``
-     - 1.752% at ``u_tile0``
+   * - worst tile placement, top and tile added
+     - 1.558% at ``u_tile5``
+     - 1.240% at ``u_tile1``
      - 3%
-   * - top's worst plus tile's worst, bound (``make ir-tiles``)
-     - 2.38%
-     - 2.35%
+   * - top's worst plus tile's worst, bound
+     - 2.09%
+     - 2.03%
      - 3%
 
-Both levels pass their sign-off ``ir`` check. The top's worst points are two
-clock tree buffers in the band, ``clkbuf_0__011653_`` (VDD) and
-``clkbuf_7_1__f__010574_`` (VSS), and the SRAMs are no longer the worst points
-since the top's grid was changed (run record Top IR drop at the SRAMs). Both
-levels stay within their shares at 1.25 times full load as well.
+Both levels pass their sign-off ``ir`` checks. ``make ir-tiles`` takes the
+top's part at each tile's supply pins from the command's own drop map, times
+1.25, and adds the tile's worst at 1.25 times its own run's power. The
+router's own solve of the top in the same call reads 1.584% (VDD) and 1.635%
+(VSS), within 0.04% of the command's.
 
-``make ir-tiles`` ran on the layouts and power of both S5 runs, with the top's
-part from the sign-off drop maps times 1.25 and the tile's part from the
-router at 1.25 times the tile's 14.07 mW (0.552% on VDD, 0.568% on VSS). Every
-tile placement is within 3%, the worst at 1.995%. The top's worst anywhere
-plus the tile's worst bounds the block at 2.38% (VDD) and 2.35% (VSS), 0.62%
-(3.9 mV) and 0.65% (4.1 mV) below the limit. The tile's figures rest on the
-14.07 mW of its own run. At the 15.72 mW that our power check reads for the
-busiest tile in the block, the tile's part would be about 12% higher and the
-bound 2.44% on VDD. The drop from the chip's supply to the bumps is not part of
-the block's 3%.
+The top's worst point on both rails is at the clock tree buffer
+``clkbuf_leaf_204__010574_`` in the band (171.67, 106.65 um). The SRAMs are no longer the worst points since the top's
+grid was changed (run record Top IR drop at the SRAMs). Both levels stay
+within their shares at 1.25 times full load.
+
+Every tile placement is within 1.56%, and the top's worst anywhere plus the
+tile's worst bounds the block at 2.09% (VDD) and 2.03% (VSS), 0.92% (5.8 mV)
+and 0.98% (6.1 mV) below the limit. The tile's figures
+rest on the 9.87 mW of its own run. At the 11.18 mW that our power check reads
+for the busiest tile in the block, the tile's part would be about 13% higher
+and the bound 2.15% on VDD. The drop from the chip's supply to the bumps is not
+part of the block's 3%.
 
 Estimates and open items
 ------------------------
@@ -567,10 +582,14 @@ These figures are estimates:
   depends on the triangles' data as much as on the design (power note, What
   the quarter-load ratio rests on).
 
-Nothing is open against a target. Listed weaknesses, each with its figure:
+Nothing is open against a target.
 
-* The block has 476,232 routed cells against the requirement's estimate of
-  about 234,000 (S5), within its synthesized size bars.
+Listed weaknesses, each with its figure:
+
+* The block has 397,903 routed cells (``make block-cells`` in the release run,
+  tile 41,575 and top 65,311), within release 1.1's bound of 400,000, against
+  the requirement's estimate of about 234,000, and within its synthesized size
+  bars.
 * Setup, the walker's load stage and the tile's origin stage each carry their
   own Booth multiplier code, where one set of modules would serve all three.
-* Latency is 38 of the 40 cycles allowed (testbench latency run).
+* Latency is 38 of the 40 cycles allowed (testbench latency run, S9).

@@ -560,10 +560,10 @@ and the skew over all 94,492 flops and the SRAM pins is 82.3 ps. The trunk
 would reach the tile pins at about 300 ps if they hung on leaves of their own,
 and the tree would then delay the top's flops to meet the tiles' flops, so
 each tile's pin sits on the net that fed its leaf buffer (record
-``closure``). With release 1.1's tile tree (flat clock check after sign-off
-run S7), the latest flop, in a tile, is clocked at 574.1 ps, the register
-flops at up to 541.2 ps, and the skew over all flops and the SRAM pins is
-70.1 ps.
+``closure``). In release 1.1 (flat clock check on the exports of sign-off
+runs S8 and S9), the latest flop, one of the top's, is clocked at 531.4 ps,
+the register flops at up to 506.2 ps, and the skew over all flops and the
+SRAM pins is 62.9 ps.
 
 Scan
 ----

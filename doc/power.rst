@@ -195,34 +195,99 @@ or nets of the top's own cells.
    block  476,232 (481,144)  99.5% (99.5%)       3.5% (2.2%)
    =====  =================  ==================  =============
 
-Release 1.1 candidate
----------------------
+Release 1.1
+-----------
 
-``make power-ratios`` after sign-off run S7 of commit ``17e790e`` read the
-exports of runs S6 (tile, layout C7) and S7 (top, layout C8). These are not a
-release run's figures.
+``make power-ratios`` in the project's checks after sign-off run S9 (commit
+``5a34e2e``) read the exports of runs S8 (tile, layout C12, commit
+``b1281f8``) and S9 (top, layout C12). The release run of 1.1 (commit
+``248f2ed``) rebuilt the same layouts byte-equal and gave the same figures.
+Our check simulates both netlists and takes no power from the sign-off
+command, so S9's failed levels check, which left the tiles out of the
+command's own power, does not touch them.
 
-.. table:: Power at SS, run S7 against release 1.0 (mW)
+.. table:: Power at SS, run S9 against release 1.0 (mW)
 
    ========  =========  ===========  ==============  =============  =======
    Load      Top cells  Eight tiles  Standard cells  SRAM estimate  Total
    ========  =========  ===========  ==============  =============  =======
-   idle          8.396        3.791          12.187          1.200   13.387
-   quarter      27.760       23.022          50.782          6.770   57.551
-   full         33.885       89.742         123.626          6.776  130.402
+   idle          8.185        3.812          11.997          1.200   13.197
+   quarter      27.037       22.774          49.811          6.770   56.581
+   full         32.634       88.740         121.374          6.776  128.150
    1.0 full     36.224      125.176         161.400          6.776  168.176
    ========  =========  ===========  ==============  =============  =======
 
-Full load falls by 23.4%, 28.3% in the tiles, where the clock gates and the
-buffers behind them went down from 1,788 and 2,298 to 555 and 1,331 a tile.
-Idle draws 9.86% and quarter load 41.08% of the new full load (limits 15% and
-45%), or 10.27% and 44.13% with the SRAM estimate. The ratios rose from 8.73%
-and 39.32% because full load fell further than the top's share of idle and
-quarter load. Every tile draws 11.10 to 11.30 mW at full load against
-9.952 mW for the busiest quarter-load tile (111.5%). ``make
-power-ratios-fault`` on the same netlists failed all five of its checks; its
-flat wedge drew 104.19 mW at full load, against which quarter load would be
-48.7%, over the 45%, where 1.0's wedge gave 44.7%.
+Full load falls by 24.8%, 29.1% in the tiles, where the clock gates and the
+buffers behind them went down from 1,788 and 2,298 to 555 and 1,331 a tile,
+and it meets 1.1's bound of 145 mW. Idle draws 9.88% and quarter load 41.04%
+of the new full load (limits 15% and 45%), or 10.30% and 44.15% with the SRAM
+estimate. The ratios rose from 8.73% and 39.32% because full load fell further
+than the top's share of idle and quarter load. Every tile draws 10.97 to
+11.18 mW at full load against 9.838 mW for the busiest quarter-load tile
+(111.5%). The windows and busy fractions are those of the release netlists,
+every SRAM enable was low and known on every idle cycle, and every pin was
+annotated. The timer reported 819 drivers without parasitics and none with
+part of them.
+
+In the release run ``make power-ratios-fault`` failed all five of its checks,
+as it must. Its flat wedge drew 102.27 mW at full load, against which quarter
+load would be 48.7%, over the 45%, where 1.0's wedge gave 44.7%.
+
+.. table:: Netlist shares, S8 and S9 netlists (release 1.0 in brackets)
+
+   =====  =================  ==================  =============
+   Level  Cells              Flops behind gates  SLVT
+   =====  =================  ==================  =============
+   tile   41,575 (48,800)    100.0% (100.0%)     0% (0%)
+   top    65,311 (85,840)    94.9% (94.9%)       16.3% (19.3%)
+   block  397,903 (476,232)  99.5% (99.5%)       2.7% (3.5%)
+   =====  =================  ==================  =============
+
+``make netlist-shares`` and ``make block-cells`` passed on the same netlists,
+the block at 397,903 routed cells against 1.1's bound of 400,000.
+
+``make power-units`` is not among the checks that followed S9, so we ran
+``scripts/power_units.py`` on the S8 and S9 netlists with the instance reports
+that ``make power-ratios`` left there. It placed every cell but 71 of the top
+and 18 of the tile, at most 0.06% of a level's power.
+
+.. table:: Top cells by unit at SS, S9 netlists (mW)
+
+   ==============  ====  =======  =====
+   Unit            Idle  Quarter  Full
+   ==============  ====  =======  =====
+   Input stage     0.79     0.48   0.55
+   Setup           1.52     9.47  10.02
+   Walker          1.55     8.45  10.51
+   Band repeaters  0.47     3.97   6.39
+   Clock tree      2.60     2.60   2.60
+   Other units     1.26     2.07   2.56
+   Top             8.19    27.04  32.63
+   ==============  ====  =======  =====
+
+.. table:: Tile cells by unit at SS, S8 netlist in the block (mW)
+
+   ================  ============  ===============  ===================
+   Unit              Idle, tile 0  Quarter, tile 0  Full, mean of eight
+   ================  ============  ===============  ===================
+   Pin registers            0.074            0.617                0.602
+   Descriptor queue         0.033            1.285                1.289
+   Origin                   0.184            3.168                3.912
+   Lanes                    0.071            2.166                2.733
+   Output                   0.053            1.704                1.652
+   Clock tree               0.050            0.735                0.736
+   Other units              0.010            0.163                0.169
+   Tile                     0.475            9.838               11.093
+   ================  ============  ===============  ===================
+
+Against the split of the S4 netlists below, the tile's clock tree fell from
+1.578 to 0.736 mW at full load and its origin from 4.764 to 3.912 mW, and an
+idle tile draws 0.475 mW instead of 0.689 mW. The clock network (trunks, gates
+and clock buffers) is 29% of tile 0 at quarter load and 26% at full load
+(49% and 45% on S4), and 40% and 37% of the top (36% and 33%). At the top
+the band repeaters fell most, from 7.63 to 6.39 mW at full load, and the
+clock tree rose from 2.52 to 2.60 mW. Of the top's 8.19 mW at idle, 1.98 mW
+is leakage and 2.60 mW the ungated trunk.
 
 Power by unit
 -------------

@@ -610,6 +610,46 @@ placement stage. Cells are synthesized cells; area is the die.
      - 0 (router)
      - 48,401 and 36,629, 572.832 x 272.700
      - ``cost_down``
+   * - C9
+     - block, hold repair pads only the ends that miss
+     - GDS
+     - 0.0 (router, top)
+     - 0 (router)
+     - +4.3 (router)
+     - 0 (router)
+     - 0 (router)
+     - 36,629 (tile), 572.832 x 272.700
+     - ``cost_down``
+   * - C10
+     - block, routed stages' hold margin 2 ps
+     - GDS
+     - 0.0 (router, top)
+     - 0 (router)
+     - +2.1 (router)
+     - 0 (router)
+     - 0 (router)
+     - 36,629 (tile), 572.832 x 272.700
+     - ``cost_down``
+   * - C11
+     - block, top pads hold with delay cells (``b1281f8``)
+     - GDS; sign-off S8 (tile)
+     - 0.0 (router, top)
+     - 0 (router)
+     - +2.2 (router)
+     - 0 (router)
+     - 0 (router)
+     - 48,595 and 36,629, 572.832 x 272.700
+     - ``cost_down``
+   * - C12
+     - block, SRAM clock pins on flop leaves only (``f6cbe82``)
+     - GDS; sign-off S9 (top), tile of C11; release 1.1 (record ``release_1_1``)
+     - +15.8 (top), +33.1 (tile)
+     - 0 (router)
+     - +7.3 (top), +3.1 (tile)
+     - 0 (router)
+     - 0 (router)
+     - 48,595 and 36,629, 572.832 x 272.700
+     - ``cost_down``
 
 From R1 on, slack is the sign-off command's (setup at SS, hold at FF, every mode and corner)
 unless marked as the router's own reading, and DRC is the sign-off deck's count. Runs R1 to
@@ -623,7 +663,16 @@ levels (record ``release``).
 Runs C1 to C8 are the cost-down runs of release 1.1, each of both levels at 8
 threads. Sign-off run S6 judged the tile of C7 (``SIGNOFF PASS``) and S7 the
 top of C8 (``SIGNOFF PASS``), both with ``--record``, so ``signoff.csv`` now
-holds their figures (record ``cost_down``).
+holds their figures (record ``cost_down``). Runs C9 to C12 changed the hold
+repair and the SRAM clock join; C9 and C10 were laid out at 7 threads, C11
+at 7 and 8 with byte-equal final DEFs, and C12 at 8. Sign-off run S8 judged
+the tile of C11 (``SIGNOFF PASS``), which C12 repeats byte-equal, and S9 the
+top of C12, failing only the levels check on the dates inside a GDS that was
+written again (record ``cost_down``). The release runs of commits ``7664ea1``
+and ``248f2ed`` each rebuilt C12 from a clean clone, both final DEFs
+byte-equal, and signed off both levels; the first missed the hand-off timing
+fault, and the second, of the strengthened check, is release 1.1 (record
+``release_1_1``).
 
 The CI runs of the landing, with short excerpts of the sign-off command's
 reports, are in ``landing_checks``.

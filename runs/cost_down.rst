@@ -107,7 +107,7 @@ hold are the router's readings at the ECO stage (setup at SS, hold at FF).
    C9   hold repair pads only the ends that miss    41,652  68,797   402,005  not run    0.0, +4.3
    C10  routed stages' hold margin 2 ps             41,575  67,323   399,915  not run    0.0, +2.1
    C11  top pads hold with delay cells              41,575  64,478   397,070  not run    0.0, +2.2
-   C12  SRAM clock pins on flop leaves only         41,575  65,311   397,903  sign-off   0.0, +2.1
+   C12  SRAM clock pins on flop leaves only         41,575  65,311   397,903  121.374    0.0, +2.1
    ===  ==========================================  ======  =======  =======  =========  ===========
 
 Run C7 moved the west pins, because in C6 the shape of ``scan_in[7]`` reached
@@ -173,7 +173,9 @@ record check, because the figures of 1.0 still stood in ``runs/signoff.csv``.
 What limits the cell count
 --------------------------
 
-Run C8 is 15,013 cells over 1.1's bound of 400,000. Of the tile's 42,766
+This section and the next describe run C8, before the hold repair of runs C9
+to C12 brought the block to 397,903 cells. Run C8 is 15,013 cells over 1.1's
+bound of 400,000. Of the tile's 42,766
 cells, 35,660 are its synthesized logic and flops; the layout adds 1,886
 gates and clock buffers, 511 scan-enable buffers, 2,843 timing repair cells
 and 1,474 hold buffers. The top's hold buffers rose from 8,036 to 12,310
@@ -279,3 +281,56 @@ is now clocked with its flops.
 The removal of excess hold buffers from the routed databases (above) was not
 made a step of the flow: C11 leaves little to remove, since its repairs pad
 only the ends that miss.
+
+Sign-off runs S8 and S9
+-----------------------
+
+S8 ran ``signoff run --record`` on the tile of layout C12 at commit
+``b1281f8`` (C12's tile is C10's and C11's, byte-equal), and S9 on the top of
+C12 at ``5a34e2e``, followed by every project check that reads the top::
+
+    SIGNOFF PASS rast_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF FAIL rhea_rast (not signed off): 28 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults, record
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail rast_tile: no run of its own has judged this GDS; see 'signoff help levels'
+
+The SRAM clock fix (``f6cbe82``) changed a layout script that the tile's
+stages read too, so the tile was laid out again for S9. Its DEF and views came
+out byte-equal to those S8 judged, but the new GDS differs in the dates of its
+library and cell records alone, and the levels check compares the whole file.
+Without the link the command also counted the tiles at nothing in the top's
+power (57.78 mW) and IR drop. With S8's GDS put back, a run of the power and
+levels checks alone (``--only power,levels --record``) passed both and
+recorded 136.76 mW for the block. The top's IR drop with the tiles counted
+comes from the release run, which lays out and judges both levels in one
+clone.
+
+.. table:: Sign-off figures, S6 and S7 against S8 and S9
+
+   ====================================  ==============  ==============
+   Figure                                S6, S7          S8, S9
+   ====================================  ==============  ==============
+   tile setup, func SS                   +17.3 ps        +33.1 ps
+   tile hold, func FF                    +11.7 ps        +3.1 ps
+   top setup, func SS                    0.0 ps          +15.8 ps
+   top hold, func FF                     +15.4 ps        +7.3 ps
+   tile power on the workload            9.98 mW         9.87 mW
+   tile IR drop, VDD and VSS             0.25%, 0.30%    0.27%, 0.27%
+   mutants, tile and top (all, control)  93/90, 90/90    93/90, 90/90
+   coverage, both levels                 100%, 100%      100%, 100%
+   DRC violations judged, LVS            0, pass         0, pass
+   ====================================  ==============  ==============
+
+The project's checks on the S8 and S9 exports all passed: ``block-cells``
+397,903 cells (tile 41,575, top 65,311 with the tile instances), 121.374 mW
+of standard-cell power at full load, idle 9.88% and quarter load 41.04%,
+clock insertion 531.44 ps (``clk``) and 506.22 ps (``reg_clk``), skew 62.89 ps
+over the flops and the SRAM clock pins, flat hold +3.06 ps at FF in both modes
+and flat setup +20.16 ps at SS, SLVT 2.7% and 99.5% of the flops behind gates,
+the scan shift of every chain and the four-state reset on the netlists. The
+IR check per tile placement passed at 1.538%, but on S9's top drop, which left
+the tiles out; the release run repeats it. Hold is thinner than in S6 and S7,
+since the routed stages now aim at 2 ps and pad no end that meets it.
+
+The release run of commit ``248f2ed`` rebuilt C12 byte-equal from a clean
+clone and signed off both levels (record ``release_1_1``).

@@ -11,63 +11,60 @@ faces. The target is ASAP7 at 1.06 GHz (943 ps) at SS, 0.63 V, 100 C.
 
 ![Routed block](doc/images/rhea_rast_routed.png)
 
-The picture is the routed block of release 1.1's candidate (`rhea_rast`,
-572.832 x 272.700 um, with its eight tiles and three SRAMs), layout run C8 of
-`runs/`, whose top sign-off run S7 judged. The routed tile, the same in C7 and
-C8 and judged by S6, is `doc/images/rast_tile_routed.png`.
+The picture is the routed block of release 1.1 (`rhea_rast`, 572.832 x
+272.700 um, with its eight tiles and three SRAMs), layout run C12 of `runs/`,
+which the release run rebuilt byte-equal. The routed tile is
+`doc/images/rast_tile_routed.png`.
 
-**Status: release 1.0 (commit `7f9f34e`, tag `release-1.0`) is signed off.
-Release 1.1, a cost-down of the same design, is in progress.** From a clean
-clone of `7f9f34e`, `make signoff` rebuilt both levels to GDS and ran the whole
-sign-off of each level with the release bars: `SIGNOFF PASS rast_tile` (27
-passed) and `SIGNOFF PASS rhea_rast` (29 passed), every project check passed,
-and `make handoff` built and read back every hand-off view (record `release`
-in `runs/`). To rebuild release 1.0, check out that commit with an empty
-`build/` and run `make signoff SIGNOFF_ARGS=--release`.
+**Status: release 1.1 (commit `248f2ed`, tag `release-1.1`) is signed off.**
+From a clean clone of `248f2ed` with an empty `build/`, `make signoff
+SIGNOFF_ARGS=--release` rebuilt both levels to GDS and ran the whole sign-off
+of each level with the release bars: `SIGNOFF PASS rast_tile` (27 passed) and
+`SIGNOFF PASS rhea_rast` (29 passed). Every project check passed, and `make
+handoff` built and read back every hand-off view (record `release_1_1` in
+`runs/`). Nothing is open against a target, and `signoff/pending` is empty.
 
-Release 1.1 keeps the function, the interface and the RTL of 1.0 and takes
-out what the layout flow added rather than what the function needs (records
-`cell_account` and `cost_down`). Sign-off runs S6 (tile) and S7 (top) judged its
-layouts at commits `9078bb9` and `17e790e`: `SIGNOFF PASS rast_tile` (27
-passed) and `SIGNOFF PASS rhea_rast` (29 passed), and every project check
-passed but `block-cells`, which holds the block to 1.1's 400,000 routed cells
-(415,013 measured, listed in `signoff/pending`). Its release run from a clean
-clone has not been made yet. The RTL was frozen at commit `185bee6`; four
-changes after the freeze are listed in `doc/plan.rst` (RTL freeze), and 1.1
-changes none of it.
+Release 1.1 is a cost-down of release 1.0. It keeps the function, the
+interface, the constraints on the chip's side and the RTL, and takes out what
+the layout flow added rather than what the function needs: 397,903 routed
+cells against 476,232, and 121.37 mW of standard-cell power at full load
+against 161.40 mW (records `cell_account` and `cost_down`). The RTL was frozen
+at commit `185bee6`; four changes after the freeze are listed in
+`doc/plan.rst` (RTL freeze).
+
+Release 1.0 (commit `7f9f34e`, tag `release-1.0`) stays buildable: check out
+that commit with an empty `build/` and run `make signoff
+SIGNOFF_ARGS=--release` (record `release` in `runs/`).
 
 ## Targets
 
-The 1.0 column is the release run of commit `7f9f34e` (the sign-off command's
-runs of both levels and the project's checks on the layouts that they
-exported). The 1.1 column is sign-off run S6 of the tile (layout C7, commit
-`9078bb9`), sign-off run S7 of the top (layout C8, commit `17e790e`) and the
-project's checks on their exports after S7; it is not a release run. The tile
-did not change between the two commits, and the commits after `17e790e` change
-names, documents and one shared procedure only: both levels rebuilt at the
-head are byte-equal to the layouts that S6 and S7 judged.
+Each column is a release run from a clean clone: the sign-off command's runs
+of both levels and the project's checks on the layouts that they exported, at
+commit `7f9f34e` for 1.0 and `248f2ed` for 1.1. The 1.1 layouts are layout run
+C12 of both levels, byte-equal to those that sign-off runs S8 (tile) and S9
+(top) judged first.
 
-| Target | Limit | 1.0, release run | 1.1, runs S6 and S7 | Source | 1.1 |
+| Target | Limit | 1.0, release run | 1.1, release run | Source | 1.1 |
 |---|---|---|---|---|---|
-| Routed standard cells in the block, taps and fill apart | at most 400,000 (1.1) | 476,232 | 415,013 (tile 42,766, top 72,893) | `make block-cells` | missed (pending) |
-| Standard-cell power at full load, SS, the same full-load stream | at most 145 mW (1.1) | 161.40 mW | 123.63 mW | `make power-ratios` | met |
-| Tile setup and hold, every mode and corner | not negative | setup +17.4 ps (func SS), hold +12.1 ps (func FF) | setup +17.3 ps (func SS), hold +11.7 ps (func FF) | sign-off, tile | met |
-| Top setup and hold, every mode and corner (tile by its views) | not negative | setup 0.0 ps (func SS, at a lockup latch's D pin, where the latch borrows time), stream outputs +162.6 ps, hold +15.0 ps (func FF), stream outputs' hold +43.8 ps (FF) | setup 0.0 ps (func SS, at a lockup latch's D pin), stream outputs +125.9 ps, hold +15.4 ps (func FF), stream outputs' hold +47.5 ps (FF) | sign-off, top | met |
-| Top setup at an edge-triggered flop, func SS | not negative | +52.3 ps (`u_input.gap_q[0]`) | +69.7 ps (`u_input.out_triangle[134]`) | `make flat-timing` | met |
-| Flat setup and hold across both levels | not negative | func SS setup 0.0 ps (lockup latch), func FF hold +3.0 ps, shift FF hold +2.8 ps | func SS setup 0.0 ps (lockup latch), func FF hold +11.7 ps, shift FF hold +11.7 ps | `make flat-timing` | met |
-| Core clock insertion, flat | at most 595 ps | 565.7 ps | 574.1 ps | `make clock-insertion` | met |
-| Register clock insertion, flat | at most 714 ps | 511.1 ps | 541.2 ps | `make clock-insertion` | met |
-| Skew over all 94,492 flops and the SRAM clock pins, flat | at most 100 ps | 82.3 ps | 70.1 ps | `make clock-insertion` | met |
+| Routed standard cells in the block, taps and fill apart | at most 400,000 (1.1) | 476,232 | 397,903 (tile 41,575, top 65,311 with the tile instances) | `make block-cells` | met |
+| Standard-cell power at full load, SS, the same full-load stream | at most 145 mW (1.1) | 161.40 mW | 121.37 mW | `make power-ratios` | met |
+| Tile setup and hold, every mode and corner | not negative | setup +17.4 ps (func SS), hold +12.1 ps (func FF) | setup +33.1 ps (func SS), hold +3.1 ps (func FF) | sign-off, tile | met |
+| Top setup and hold, every mode and corner (tile by its views) | not negative | setup 0.0 ps (func SS, at a lockup latch's D pin, where the latch borrows time), stream outputs +162.6 ps, hold +15.0 ps (func FF), stream outputs' hold +43.8 ps (FF) | setup +15.8 ps (func SS), stream outputs +187.3 ps, hold +7.3 ps (func FF), stream outputs' hold +48.0 ps (FF) | sign-off, top | met |
+| Top setup at an edge-triggered flop, func SS | not negative | +52.3 ps (`u_input.gap_q[0]`) | +103.6 ps (`u_input.tri_ready`) | `make flat-timing` | met |
+| Flat setup and hold across both levels | not negative | func SS setup 0.0 ps (lockup latch), func FF hold +3.0 ps, shift FF hold +2.8 ps | func SS setup +20.2 ps (lockup latch), func FF hold +3.1 ps, shift FF hold +3.1 ps | `make flat-timing` | met |
+| Core clock insertion, flat | at most 595 ps | 565.7 ps | 531.4 ps | `make clock-insertion` | met |
+| Register clock insertion, flat | at most 714 ps | 511.1 ps | 506.2 ps | `make clock-insertion` | met |
+| Skew over all 94,492 flops and the SRAM clock pins, flat | at most 100 ps | 82.3 ps | 62.9 ps | `make clock-insertion` | met |
 | Throughput at 32 lanes (the requirement scaled to the built lane count) | at least 1,000 blocks per kcycle; 1,502 for 1.1 | 1,502 | 1,502 | bench, throughput run | met |
 | Latency, accept to first beat | at most 40 cycles | 38 cycles | 38 cycles | bench, latency run | met |
-| Idle standard-cell power | at most 15% of full load | 8.73% (14.09 of 161.40 mW) | 9.86% (12.19 of 123.63 mW) | `make power-ratios` | met |
-| Quarter-load standard-cell power | at most 45% of full load | 39.32% (63.46 of 161.40 mW) | 41.08% (50.78 of 123.63 mW) | `make power-ratios` | met |
+| Idle standard-cell power | at most 15% of full load | 8.73% (14.09 of 161.40 mW) | 9.88% (12.00 of 121.37 mW) | `make power-ratios` | met |
+| Quarter-load standard-cell power | at most 45% of full load | 39.32% (63.46 of 161.40 mW) | 41.04% (49.81 of 121.37 mW) | `make power-ratios` | met |
 | SRAM enables on idle cycles | low on every cycle | low on every cycle | low on every cycle | `make power-ratios` | met |
-| SLVT share of cells | at most 28% | 3.5% (tile 0%, top 19.3%) | 3.3% (tile 0%, top 18.6%) | `make netlist-shares` | met |
+| SLVT share of cells | at most 28% | 3.5% (tile 0%, top 19.3%) | 2.7% (tile 0%, top 16.3%) | `make netlist-shares` | met |
 | Flops behind clock gates | at least 90% | 99.5% (tile 100%, top 94.9%) | 99.5% (tile 100%, top 94.9%) | `make netlist-shares` | met |
-| Static IR drop per rail, each tile placement, at 1.25 times full load | at most 3% | 2.00% (u_tile5 VDD), 2.38% for the top's worst plus the tile's worst anywhere | 1.52% (u_tile5 VDD); 1.85% at the top's own worst pin; 2.26% for the top's worst plus the tile's worst anywhere | `make ir-tiles` | met |
-| Tile IR drop, own share | at most 0.8% | 0.40% VDD, 0.38% VSS, at 14.07 mW | 0.25% VDD, 0.30% VSS, at 9.98 mW | sign-off, tile | met |
-| Top IR drop, own share | at most 1.6% | 1.46% VDD, 1.43% VSS | 1.48% VDD, 1.33% VSS | sign-off, top | met |
+| Static IR drop per rail, each tile placement, at 1.25 times full load | at most 3% | 2.00% (u_tile5 VDD), 2.38% for the top's worst plus the tile's worst anywhere | 1.56% (u_tile5 VDD); 1.65% at the top's own worst pin; 2.09% for the top's worst plus the tile's worst anywhere | `make ir-tiles` | met |
+| Tile IR drop, own share | at most 0.8% | 0.40% VDD, 0.38% VSS, at 14.07 mW | 0.27% VDD, 0.27% VSS, at 9.87 mW | sign-off, tile | met |
+| Top IR drop, own share | at most 1.6% | 1.46% VDD, 1.43% VSS | 1.29% VDD, 1.32% VSS | sign-off, top | met |
 | DRC, LVS | sign-off | 0 violations judged and LVS pass at both levels | 0 violations judged and LVS pass at both levels | sign-off, both levels | met |
 | Coverage | 90% lines and branches | 100% and 100% at both levels | 100% and 100% at both levels | sign-off, both levels | met |
 | Mutants | 85% of 30, 70% of 20 in control | tile 93% and 90%; top 90% and 90% | tile 93% and 90%; top 90% and 90% | sign-off, both levels | met |
@@ -76,7 +73,7 @@ head are byte-equal to the layouts that S6 and S7 judged.
 | Tile outline | 3:2 at 58% starting utilization (1.1: of the new netlist) | 142.992 x 95.310 um, 58.04% | 138.672 x 92.610 um, 58.03% | `make floorplan-tile` | met |
 | Top outline | from the tiles, channels of at most 12 um and the band's cut | 590.112 x 278.100 um | 572.832 x 272.700 um, 4.32 um channels, 82.08 um band | `make floorplan-top` | met |
 | Tile synthesized cells | at most 54,000 (estimate 27,000) | 38,974 | 36,629 | synthesis | met, estimate exceeded |
-| Top synthesized cells | at most 35,000 x 1.5 | 48,610 | 48,401 | synthesis | within the size bar, estimate exceeded |
+| Top synthesized cells | at most 35,000 x 1.5 | 48,610 | 48,595 | synthesis | within the size bar, estimate exceeded |
 | Die area | tile at most 13,630 um2, top at most 164,200 um2 | 13,628.6 and 164,110 um2 | 12,842.4 and 156,211 um2 | sign-off, both levels | met |
 
 ## Using the repository
@@ -140,50 +137,48 @@ committed files, redoing a stage only when its inputs' content changes.
 
 ## Open items
 
-Release 1.1 (record `cost_down`). Done: the count of release 1.0's cells by
-unit and stage (`make cell-account`, record `cell_account`); the router's noise
-cures left out; tile clock gates on groups of up to 20 registers with the
-buffer behind each sized by its load; scan chains stitched again leaf by leaf
-after the tree; the tile's descriptor and command pins held from 25 ps, as the
-top's band repeaters give; the tile at high synthesis effort; the 1.1 outline
-of both levels. These take the block from 476,232 to 415,013 routed cells and
-the full-load standard-cell power from 161.40 to 123.63 mW, with every other
-target met in sign-off runs S6 (tile) and S7 (top) and the project's checks.
+Release 1.1 (record `cost_down`) met every target. Its changes: the count of
+release 1.0's cells by unit and stage (`make cell-account`, record
+`cell_account`); the router's noise cures left out; tile clock gates on groups
+of up to 20 registers with the buffer behind each sized by its load; scan
+chains stitched again leaf by leaf after the tree; the tile's descriptor and
+command pins held from 25 ps, as the top's band repeaters give; the tile at
+high synthesis effort; hold repair that pads only the ends that miss its
+margin, 2 ps on routed wires, with delay cells at the top; SRAM clock pins on
+flop leaves only; the 1.1 outline of both levels.
 
-Open:
+Not done:
 
-- The block holds 415,013 routed cells against 1.1's bound of 400,000
-  (`signoff/pending`, `block-cells`). Shallower queues would cost throughput
-  (record `cell_account`, Queue depths). A trial on copies of run C7 took out
-  1,054 of the tile's 1,474 hold buffers and 7,165 of the top's 12,310 with
-  every hold and setup check of the router still met, which would give
-  399,565; it has not been made a step of the flow nor judged by sign-off
-  (record `cost_down`).
-- The release run of 1.1 from a clean clone, and `make handoff` on it, have
-  not been made. Until then the hand-off of record is release 1.0, and the
-  integration notes give its figures.
 - The datapath candidates of the cost-down were not tried: one set of Booth
   multiplier modules for setup, the walker's load stage and the tile's origin
   stage, and setup and walker-load multipliers shared across the 4-cycle
-  triangle interval (latency 38 of 40 cycles).
+  triangle interval (latency 38 of 40 cycles). The top keeps synthesis's
+  default clock gate groups (1,536 gates on 9,684 flops), because groups of 20
+  cost it 73 ps of setup at the clock tree stage (record `cost_down`).
+- The removal of hold buffers from the routed databases was sized on copies of
+  run C7 but not made a step of the flow, since the hold repair now pads only
+  the ends that miss.
 
 Listed weaknesses:
 
 - Both levels remain far above the requirements' cell estimate of about
-  234,000 in the block (tile 42,766 against 27,000, top 72,893 against
+  234,000 in the block (tile 41,575 against 27,000, top 65,311 against
   17,500), within their synthesized size bars.
-- The top's hold buffers move by thousands from one layout of the top to the
-  next (12,310 in C7, 16,142 in C6), so the cell count of a layout is known
-  only once it is built.
+- Hold margins are thin: +3.1 ps at FF in the tile and in flat timing, +7.3 ps
+  at the top, since the routed stages aim at 2 ps. Release 1.0 stood at +3.0 ps
+  flat.
+- The top's hold cells move by thousands from one layout of the top to the
+  next (2,616 in C11, 3,660 in C12, where the only change was the SRAM clock
+  join), so the cell count of a layout is known only once it is built.
 - At FF the tiles' flops run ahead of the top's, the tree being balanced at
-  SS, and the top pads its stream data outputs for hold (2,755 buffers in C7).
+  SS, and the top pads its stream data outputs for hold (1,025 hold cells in
+  C12).
 - The command counts each tile in the block at its own run's power, where our
-  flat power check reads a little more per tile (IR note).
-- The quarter-load ratio depends on the data of the full-load stream: on 1.1's
-  layouts the flat wedge of the same stream, which draws 104.19 mW, would put
-  it at 48.7%, over the 45% (`make power-ratios-fault` after S7; 44.7% in
-  1.0). Full load is the dense stream, the highest-power one measured (power
-  note, Weaknesses).
+  flat power check reads a little more per tile (integration notes, Power).
+- The quarter-load ratio depends on the data of the full-load stream: the flat
+  wedge of the same stream, which draws 102.27 mW, would put it at 48.7% (`make power-ratios-fault`
+  in the release run; 44.7% in 1.0), over the 45%. Full load is the dense
+  stream, the highest-power one measured (power note, Weaknesses).
 - The kit gives the SRAM macro a typical timing model and an abstract only.
   Its timing at SS and FF and the SRAM power (the specification's 6 mW enabled
   and 0.4 mW disabled) are therefore estimates, and its cells in both GDS
