@@ -137,15 +137,16 @@ proc tree_nets {net} {
   return $found
 }
 
-# A partition's clock pin brings the partition's own insertion after it, so a net that reaches
-# one is no leaf for an SRAM, which would then be clocked a whole tile tree early.
+# A hard block's clock pin brings the block's own tree after it, so a net that reaches one is no
+# leaf for an SRAM, which would then be clocked a whole tile tree early. The SRAMs' own clock
+# pins are off the net by now.
 proc leaf_net {net} {
   foreach iterm [$net getITerms] {
-    set master [[[$iterm getInst] getMaster] getName]
-    if {[$iterm isInputSignal] && [matches_any $master $::cts_buffers]} {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && [matches_any [$master getName] $::cts_buffers]} {
       return 0
     }
-    if {[info exists ::leaf_free_masters] && $master in $::leaf_free_masters} {
+    if {[$master isBlock]} {
       return 0
     }
   }
