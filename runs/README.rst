@@ -610,6 +610,16 @@ placement stage. Cells are synthesized cells; area is the die.
      - 0 (router)
      - 48,401 and 36,629, 572.832 x 272.700
      - ``cost_down``
+   * - C8a
+     - tile, C8's hold repair with delay cells free for every repair; rejected (43,192 cells against 42,766)
+     - tile GDS, top stopped
+     - +32.3 (router)
+     - 0 (router)
+     - +5.4 (router)
+     - 0 (router)
+     - 0 (router)
+     - 36,629 (tile), 572.832 x 272.700
+     - ``cost_down``
    * - C9
      - block, hold repair pads only the ends that miss
      - GDS
@@ -624,6 +634,46 @@ placement stage. Cells are synthesized cells; area is the die.
      - block, routed stages' hold margin 2 ps
      - GDS
      - 0.0 (router, top)
+     - 0 (router)
+     - +2.1 (router)
+     - 0 (router)
+     - 0 (router)
+     - 36,629 (tile), 572.832 x 272.700
+     - ``cost_down``
+   * - C9a
+     - block, hold margins just under 0 instead of missed ends only; rejected (404,854 routed cells)
+     - GDS
+     - 0.0 (router, top)
+     - 0 (router)
+     - +4.0 (router)
+     - 0 (router)
+     - 0 (router)
+     - 36,629 (tile), 572.832 x 272.700
+     - ``cost_down``
+   * - C10a
+     - block, C10 without hold repair at the top's tree stage; rejected (181 fewer top cells)
+     - GDS
+     - 0.0 (router, top)
+     - 0 (router)
+     - +2.1 (router)
+     - 0 (router)
+     - 0 (router)
+     - 36,629 (tile), 572.832 x 272.700
+     - ``cost_down``
+   * - C10b
+     - block, C10 with delay cells free for every repair at both levels; rejected (tile setup +18.1)
+     - GDS
+     - 0.0 (router, top)
+     - 0 (router)
+     - +2.1 (router)
+     - 0 (router)
+     - 0 (router)
+     - 36,629 (tile), 572.832 x 272.700
+     - ``cost_down``
+   * - C10c
+     - block, C10 with the tile's setup margin at 5 ps; rejected
+     - GDS
+     - -1.3 (router, top)
      - 0 (router)
      - +2.1 (router)
      - 0 (router)
@@ -664,8 +714,9 @@ Runs C1 to C8 are the cost-down runs of release 1.1, each of both levels at 8
 threads. Sign-off run S6 judged the tile of C7 (``SIGNOFF PASS``) and S7 the
 top of C8 (``SIGNOFF PASS``), both with ``--record``, so ``signoff.csv`` now
 holds their figures (record ``cost_down``). Runs C9 to C12 changed the hold
-repair and the SRAM clock join; C9 and C10 were laid out at 7 threads, C11
-at 7 and 8 with byte-equal final DEFs, and C12 at 8. Sign-off run S8 judged
+repair and the SRAM clock join, and C8a to C10c are the trials that were not
+taken. C8a was laid out at 3 threads, C9a at 6, C9, C10, C10a and C10c at 7,
+C10b at 8, C11 at 7 and 8 with byte-equal final DEFs, and C12 at 8. Sign-off run S8 judged
 the tile of C11 (``SIGNOFF PASS``), which C12 repeats byte-equal, and S9 the
 top of C12, failing only the levels check on the dates inside a GDS that was
 written again (record ``cost_down``). The release runs of commits ``7664ea1``

@@ -256,16 +256,20 @@ router's FF reading at the ECO stage, the worse of the two levels.
 The tile keeps ``BUFx2`` for hold: its 299 hold
 buffers sit on 261 nets, one each.
 
-Trials not taken:
+Trials not taken (rows C8a to C10c of the run table):
 
-* Margins just under zero in place of the option (the router's own hint):
-  tile 41,769, top 70,710, 404,854 in the block.
-* C10 without hold repair at the top's clock tree stage: 181 fewer cells at
-  the top, because the route stage then pads the same ends.
-* Delay cells free for every repair at both levels: 397,322 in the block,
+* C8a, delay cells free for every repair with C8's hold margins: the tile
+  rose from 42,766 to 43,192 cells, with more hold cells than before, and the
+  run was stopped before its top.
+
+* C9a, margins just under zero in place of the option (the router's own
+  hint): tile 41,769, top 70,710, 404,854 in the block.
+* C10a, C10 without hold repair at the top's clock tree stage: 181 fewer
+  cells at the top, because the route stage then pads the same ends.
+* C10b, delay cells free for every repair at both levels: 397,322 in the block,
   and the tile's setup fell from +30.8 to +18.1 ps, because setup repair used
   ``HB1xp67`` as a small buffer.
-* C10 with the tile's setup margin at 5 ps: the tile lost 246 cells and
+* C10c, C10 with the tile's setup margin at 5 ps: the tile lost 246 cells and
   20 ps of setup, and the top rose to 73,815 cells and missed setup by 1.3 ps.
 
 C11's new top placement put a clock leaf that drives tile 0's clock pin

@@ -23,6 +23,9 @@ of each level with the release bars: `SIGNOFF PASS rast_tile` (27 passed) and
 `SIGNOFF PASS rhea_rast` (29 passed). Every project check passed, and `make
 handoff` built and read back every hand-off view (record `release_1_1` in
 `runs/`). Nothing is open against a target, and `signoff/pending` is empty.
+The commits after `248f2ed` change records, documents and one layout
+procedure (`57e9457`, the SRAM clock join reads the master's type), and both
+levels rebuilt at the head are byte-equal to the release's layouts.
 
 Release 1.1 is a cost-down of release 1.0. It keeps the function, the
 interface, the constraints on the chip's side and the RTL, and takes out what
