@@ -395,14 +395,14 @@ short:
      - ``tri_ready`` rises on the 12th to 20th ``clk`` edge
    * - ``reg_rst_n`` alone
      - registers return to their reset values, accesses without a response are lost
-     - the ready outputs rise after two to three ``reg_clk`` cycles
+     - the ready outputs rise on the third ``reg_clk`` edge (the fourth when the
+       release meets the synchronizer's setup window)
    * - both
      - both of the above, ``reg_clk`` stops
      - first ``reg_clk`` edge with the fourth ``clk`` edge
 
-A reset must be held low while ``clk`` runs. The testbench's shortest pulses are
-one ``clk`` cycle on ``rst_n`` and three on ``reg_rst_n``, and no shorter pulse
-has been simulated. The block stretches the synchronized core reset to at least
+A reset must be held low while ``clk`` runs. Either reset may be as short as
+one ``clk`` cycle. The block stretches the synchronized core reset to at least
 8 cycles inside. The master of the AXI4-Lite port must be reset with
 ``reg_rst_n``. ``scan_mode`` may change only while both resets are asserted.
 

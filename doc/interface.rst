@@ -149,7 +149,7 @@ three cycles, so at most one triangle is taken every 4 cycles. ``tri_ready`` is
 also low while the vertex queue is full, while the core domain is in reset, and
 while a configuration change waits for a free copy (see Configuration). The
 master may hold ``tri_valid`` high and change nothing else until the beat is
-taken.
+taken. The master may also withdraw an offer that has not been taken.
 
 Coverage
 --------
@@ -205,7 +205,8 @@ Block (bx, by) holds pixels ``8*bx`` to ``8*bx+7`` and ``8*by`` to ``8*by+7``,
 so bx and by run from 0 to 8191. It is sent on stream ``(bx mod 4) + 4*(by mod
 2)``. A block with at least one covered sample gives exactly S beats on its
 stream, for samples 0 to S-1 in that order and with no other beat between them.
-A block with no covered sample gives no beat.
+A block with no covered sample gives no beat. ``blkN_valid`` stays high and
+``blkN_data`` unchanged until the beat is taken, unless ``rst_n`` is asserted.
 
 Order. On each stream, every beat of a triangle comes before every beat of a
 later triangle. The order of blocks within one triangle is the walk order
@@ -254,8 +255,9 @@ values.
 Registers
 ---------
 
-The registers are 32 bits wide at 4-byte aligned addresses. Reads of other
-addresses return 0 and writes to them or to read-only registers are ignored.
+The registers are 32 bits wide at 4-byte aligned addresses, and address bits
+[1:0] are ignored. Reads of other addresses return 0 and writes to them or to
+read-only registers are ignored.
 Every response is OKAY. ``WSTRB`` selects the bytes written.
 
 .. list-table::
@@ -306,18 +308,23 @@ setup, primitive buffer, walker or dispatch, or while a tile holds a block
 command or descriptor that it has not yet taken through its origin stage. Beats
 already formed may still wait in a tile's output queue when BUSY is low.
 BUSY is registered, so it falls one cycle after the last unit empties.
+Setup works in twelve steps of one cycle. It drops a triangle in its third
+step when the area is zero or the triangle is culled, and in its fifth when
+the clipped box is empty, and from then on the triangle no longer counts for
+BUSY.
 CONFIG_PENDING is high while a configuration change waits for a free copy.
 CORE_RESET is high while the core domain is in reset.
 
-AXI4-Lite behaviour. The write address and write data are taken together, in
-one ``reg_clk`` cycle in which both are valid, and no further write is taken
-until its response has been accepted. One read is outstanding at a time. A read
-and a write are independent and may be taken in the same cycle. When they name
-the same register, the read returns the value from before the write. The
-response to a write of CONTROL, SAMPLE_POS, SCISSOR_X or SCISSOR_Y is given
+AXI4-Lite behaviour. Both readies are high while no write is open. The write
+address and write data are each taken when valid, and the write acts on the
+edge that takes the later of the two. No further write is taken before the
+``reg_clk`` edge after the one that accepts its response. One read is
+outstanding at a time. A read and a write are independent and may be taken in
+the same cycle. When they name the same register, the read returns the value
+from before the write. The response to a write of CONTROL, SAMPLE_POS, SCISSOR_X or SCISSOR_Y is given
 only once the new configuration is in force for later triangles (see
-Configuration), so ``s_axil_bvalid`` can be held for up to a few hundred
-cycles.
+Configuration), so ``s_axil_bvalid`` is held while the change waits for a free
+copy, which lasts as long as the work queued ahead of it.
 
 Configuration
 -------------
@@ -326,7 +333,9 @@ CONTROL, SAMPLE_POS, SCISSOR_X and SCISSOR_Y form the configuration. A triangle
 uses the configuration in force in the cycle it is accepted, for its whole
 life. The core keeps two copies, so two configurations can be in use at once.
 A change that needs a third copy waits, with CONFIG_PENDING high, until every
-triangle of the older copy has passed setup.
+triangle of the older copy has passed setup. A change needs a third copy
+whenever the older copy still has triangles before setup, even if no triangle
+uses the copy in force.
 
 While a change waits, and from the first cycle in which the core sees it until
 it is in force, ``tri_ready`` is low. The core sees a new register value within
@@ -370,9 +379,10 @@ gets no response, so the master must be reset with the registers. Triangles
 already accepted finish with the configuration they sampled. The reset values
 act on later triangles as a write of them would: if both copies are in use,
 ``tri_ready`` is low until one is free. After ``reg_rst_n`` rises, the ready
-outputs are low for at least two and at most three ``reg_clk`` cycles. An
-access offered in the first ``reg_clk`` cycle after the reset ends is taken
-when the ready rises and behaves as any other.
+outputs rise on the third ``reg_clk`` rising edge (the fourth when the release
+falls in the synchronizer's setup window). An access offered in the first
+``reg_clk`` cycle after the reset ends is taken when the ready rises and
+behaves as any other.
 
 Both resets. Both behaviours apply, and ``reg_clk`` stops while both resets
 are asserted (it can still rise once on the first ``clk`` edge after the
@@ -405,5 +415,6 @@ Modes
 ``scan_in[k]`` enters chain k, which runs through the top's
 segment k and then chain k of tiles 0, 1, 2, 3, 7, 6, 5 and 4, and leaves on
 ``scan_out[k]``. Each chain inverts an odd or even number of times, as the
-chain tables of the netlist give. Scan ports are tied off in the RTL and
+chain tables of the netlist give. In function mode ``scan_out`` carries no
+meaning. Scan ports are tied off in the RTL and
 connected when the scan flops are inserted.
