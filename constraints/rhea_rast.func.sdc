@@ -63,5 +63,6 @@ set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 # Both resets are asserted asynchronously and released through synchronizers, so they get a
 # bound on the path to the synchronizer flops and no hold check. The bound names the flops
 # because synthesis would otherwise time the scan bypass, which case analysis closes here.
-set_max_delay 943 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}] -to [get_cells {u_clocks.u_*_sync.stage*}]
+set_max_delay 943 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}] \
+  -to [get_cells {u_clocks.u_*_sync.stage* u_clocks.u_*_sync.g_clocked.clocked_stage*}]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]

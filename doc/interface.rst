@@ -120,7 +120,8 @@ divided by two inside the block (see Clocks).
 
 Every output is driven from a register, except that ``tri_ready``, ``blkN_valid``
 and the AXI4-Lite ``*ready`` and ``*valid`` outputs are also forced low, without
-a clock, while the reset of their domain is asserted (see Resets).
+a clock, while the reset of their domain is asserted, and ``reg_phase`` while
+both resets are asserted (see Resets).
 
 Triangle beat
 -------------
@@ -378,19 +379,23 @@ AXI4-Lite access whose response has not been given when ``reg_rst_n`` falls
 gets no response, so the master must be reset with the registers. Triangles
 already accepted finish with the configuration they sampled. The reset values
 act on later triangles as a write of them would: if both copies are in use,
-``tri_ready`` is low until one is free. After ``reg_rst_n`` rises, the ready
-outputs rise on the third ``reg_clk`` rising edge (the fourth when the release
-falls in the synchronizer's setup window). An access offered in the first
-``reg_clk`` cycle after the reset ends is taken when the ready rises and
-behaves as any other.
+``tri_ready`` is low until one is free. The core sees every reset value at
+once, from the first ``reg_clk`` rising edge after ``reg_rst_n`` falls (the
+second when the fall meets that edge's setup window), and never a mix of reset
+and programmed values. After ``reg_rst_n`` rises, the ready outputs rise on the
+third ``reg_clk`` rising edge (the fourth when the release falls in the
+synchronizer's setup window). An access offered in the first ``reg_clk`` cycle
+after the reset ends is taken when the ready rises and behaves as any other.
 
-Both resets. Both behaviours apply, and ``reg_clk`` stops while both resets
-are asserted (it can still rise once on the first ``clk`` edge after the
-assertion). After either is released, the divider's synchronizer releases on
-the second ``clk`` edge, ``reg_phase`` first rises on the third, and the first
-``reg_clk`` rising edge comes with the fourth ``clk`` rising edge. The AXI4-Lite
-outputs are low throughout, so no handshake can complete on the first
-``reg_clk`` edge after the release.
+Both resets. Both behaviours apply, ``reg_phase`` is low, and ``reg_clk``
+stops while both resets are asserted. It still rises once, on the first or
+second ``clk`` edge after the assertion, or at most twice, up to the third,
+when the assertion meets a ``clk`` edge's setup window, with ``reg_phase`` and
+every AXI4-Lite output already low. After either is released, the divider's
+synchronizer releases on the second ``clk`` edge, ``reg_phase`` first rises on
+the third, and the first ``reg_clk`` rising edge comes with the fourth ``clk``
+rising edge. The AXI4-Lite outputs are low throughout, so no handshake can
+complete on the first ``reg_clk`` edge after the release.
 
 Modes
 -----

@@ -475,10 +475,18 @@ Each reset is asserted asynchronously and released through a two-flop
 synchronizer (``rast_reset_sync``), which ``scan_mode`` bypasses through a
 fixed inverter and AO22 cell that synthesis cannot merge into the logic
 behind it. Every other
-register has a synchronous reset. The synchronized core reset is stretched to
-at least 8 cycles and reaches the top's logic and the tiles through the same
-two register stages, so the top and every tile leave reset in the same cycle.
-Every clock gate's enable includes its domain's reset.
+register has a synchronous reset. That output falls between clock edges, so it
+only forces ports low and clears the stream synchronizers. The registers of the
+core, the register block and the divider take their reset from a clocked copy
+in the same wrapper: a second chain whose first stage is cleared by the reset
+and whose last stage has no clear, so that the copy falls on one clock edge for
+every register and releases on the same edge as the synchronizer. Taken from
+the unclocked output, a fall close to a ``reg_clk`` edge could reach some
+configuration registers before it and others after it, and the core could load
+a configuration that was never written. The synchronized core reset is
+stretched to at least 8 cycles and reaches the top's logic and the tiles
+through the same two register stages, so the top and every tile leave reset in
+the same cycle. Every clock gate's enable includes its domain's reset.
 
 Floorplan
 ---------
@@ -603,7 +611,7 @@ lines and branches at that commit. A later change to ``rtl/`` needs a reason
 from a report, a review or a failing test, named in its commit.
 
 Changes after the freeze, each from a report of sign-off run S3 of the top, or
-from a review finding of the first full pass:
+from a review finding of the first full pass or of release 1.1:
 
 .. list-table::
    :header-rows: 1
@@ -612,7 +620,8 @@ from a review finding of the first full pass:
      - Report
    * - the reset synchronizer's scan bypass is built from fixed cells
      - crossings: synthesis had merged the register reset's bypass into the
-       logic behind it, and ``reg_rst_n`` reached 128 register inputs unsynchronized
+       logic behind it, and the search saw ``reg_rst_n`` reach 128 register
+       inputs unsynchronized
    * - the top ties the four zero bits of every beat itself
      - constrained: the 32 ports came from tile pins without a timing arc
    * - the tiles' scan inputs and ``scan_out`` are tied in the RTL
@@ -622,3 +631,11 @@ from a review finding of the first full pass:
        (``rtl/rast_tile_config.vh``)
      - review: the count stood twice, and the bench caught a mismatch in one
        direction only; both levels synthesize to byte-equal netlists
+   * - every register of the top takes its reset from a clocked copy of its
+       domain's reset, the core sees the reset configuration from the edge on
+       which that copy falls, and ``reg_phase`` is forced low while both
+       resets are asserted
+     - reading of the reset tree after release 1.1: the register reset's unclocked fall reached
+       the configuration registers' data and enable logic, and a test that
+       takes CONTROL's reset one ``reg_clk`` edge late
+       (``tb/reg_reset_arrival_tb.sv``) fails without the change

@@ -11,12 +11,15 @@ module rast_clocks (
   output wire       reg_phase,
   output wire       core_sync_rst_n,    // asserts without a clock
   output wire       reg_sync_rst_n,     // asserts without a clock
+  output wire       reg_clocked_rst_n,  // asserts on a reg_clk edge
   output wire [7:0] stream_sync_rst_n,  // one per output stream
   output reg  [7:0] tile_rst_n,         // one per tile
   output reg  [7:0] logic_rst_n         // one per group of units
 );
 
   wire       divider_rst_n;
+  wire       divider_clocked_rst_n;
+  wire       core_clocked_rst_n;
   wire       divided_clk;
   reg        phase_q;
   reg  [3:0] stretch_count_q;
@@ -32,23 +35,28 @@ module rast_clocks (
 
   // REGISTER CLOCK DIVIDER
   // The toggle is cleared only while both resets are asserted, so reg_clk
-  // keeps running through either reset alone.
-  rast_reset_sync u_divider_sync (
-    .clk       (core_clk),
-    .rst_n_in  (rst_n | reg_rst_n),
-    .scan_mode (scan_mode),
-    .rst_n_out (divider_rst_n)
+  // keeps running through either reset alone. The toggle clears on a clk
+  // edge, so reg_phase is forced low at once and reg_clk can still pass an
+  // edge after both resets are asserted.
+  rast_reset_sync #(
+    .CLOCKED (1)
+  ) u_divider_sync (
+    .clk           (core_clk),
+    .rst_n_in      (rst_n | reg_rst_n),
+    .scan_mode     (scan_mode),
+    .rst_n_out     (divider_rst_n),
+    .rst_n_clocked (divider_clocked_rst_n)
   );
 
   always @(posedge core_clk) begin
-    if (!divider_rst_n) begin
+    if (!divider_clocked_rst_n) begin
       phase_q <= 1'b0;
     end else begin
       phase_q <= ~phase_q;
     end
   end
 
-  assign reg_phase = phase_q;
+  assign reg_phase = phase_q & divider_rst_n;
 
   rast_clock_gate u_divider_gate (
     .clk         (core_clk),
@@ -70,18 +78,28 @@ module rast_clocks (
   );
 
   // RESET SYNCHRONIZERS
-  rast_reset_sync u_core_sync (
-    .clk       (core_clk),
-    .rst_n_in  (rst_n),
-    .scan_mode (scan_mode),
-    .rst_n_out (core_sync_rst_n)
+  // The outputs that assert without a clock only force ports low and clear
+  // the stream synchronizers. Every register takes its reset from the
+  // clocked copies, so that no reset reaches a register's data or enable
+  // logic between clock edges.
+  rast_reset_sync #(
+    .CLOCKED (1)
+  ) u_core_sync (
+    .clk           (core_clk),
+    .rst_n_in      (rst_n),
+    .scan_mode     (scan_mode),
+    .rst_n_out     (core_sync_rst_n),
+    .rst_n_clocked (core_clocked_rst_n)
   );
 
-  rast_reset_sync u_reg_sync (
-    .clk       (reg_clk),
-    .rst_n_in  (reg_rst_n),
-    .scan_mode (scan_mode),
-    .rst_n_out (reg_sync_rst_n)
+  rast_reset_sync #(
+    .CLOCKED (1)
+  ) u_reg_sync (
+    .clk           (reg_clk),
+    .rst_n_in      (reg_rst_n),
+    .scan_mode     (scan_mode),
+    .rst_n_out     (reg_sync_rst_n),
+    .rst_n_clocked (reg_clocked_rst_n)
   );
 
   // STREAM PORT SYNCHRONIZERS
@@ -92,64 +110,72 @@ module rast_clocks (
   // later, well inside the stretch that keeps the tiles' valids low.
 
   rast_reset_sync u_stream0_sync (
-    .clk       (core_clk),
-    .rst_n_in  (core_sync_rst_n),
-    .scan_mode (scan_mode),
-    .rst_n_out (stream_sync_rst_n[0])
+    .clk           (core_clk),
+    .rst_n_in      (core_sync_rst_n),
+    .scan_mode     (scan_mode),
+    .rst_n_out     (stream_sync_rst_n[0]),
+    .rst_n_clocked ()
   );
 
   rast_reset_sync u_stream1_sync (
-    .clk       (core_clk),
-    .rst_n_in  (core_sync_rst_n),
-    .scan_mode (scan_mode),
-    .rst_n_out (stream_sync_rst_n[1])
+    .clk           (core_clk),
+    .rst_n_in      (core_sync_rst_n),
+    .scan_mode     (scan_mode),
+    .rst_n_out     (stream_sync_rst_n[1]),
+    .rst_n_clocked ()
   );
 
   rast_reset_sync u_stream2_sync (
-    .clk       (core_clk),
-    .rst_n_in  (core_sync_rst_n),
-    .scan_mode (scan_mode),
-    .rst_n_out (stream_sync_rst_n[2])
+    .clk           (core_clk),
+    .rst_n_in      (core_sync_rst_n),
+    .scan_mode     (scan_mode),
+    .rst_n_out     (stream_sync_rst_n[2]),
+    .rst_n_clocked ()
   );
 
   rast_reset_sync u_stream3_sync (
-    .clk       (core_clk),
-    .rst_n_in  (core_sync_rst_n),
-    .scan_mode (scan_mode),
-    .rst_n_out (stream_sync_rst_n[3])
+    .clk           (core_clk),
+    .rst_n_in      (core_sync_rst_n),
+    .scan_mode     (scan_mode),
+    .rst_n_out     (stream_sync_rst_n[3]),
+    .rst_n_clocked ()
   );
 
   rast_reset_sync u_stream4_sync (
-    .clk       (core_clk),
-    .rst_n_in  (core_sync_rst_n),
-    .scan_mode (scan_mode),
-    .rst_n_out (stream_sync_rst_n[4])
+    .clk           (core_clk),
+    .rst_n_in      (core_sync_rst_n),
+    .scan_mode     (scan_mode),
+    .rst_n_out     (stream_sync_rst_n[4]),
+    .rst_n_clocked ()
   );
 
   rast_reset_sync u_stream5_sync (
-    .clk       (core_clk),
-    .rst_n_in  (core_sync_rst_n),
-    .scan_mode (scan_mode),
-    .rst_n_out (stream_sync_rst_n[5])
+    .clk           (core_clk),
+    .rst_n_in      (core_sync_rst_n),
+    .scan_mode     (scan_mode),
+    .rst_n_out     (stream_sync_rst_n[5]),
+    .rst_n_clocked ()
   );
 
   rast_reset_sync u_stream6_sync (
-    .clk       (core_clk),
-    .rst_n_in  (core_sync_rst_n),
-    .scan_mode (scan_mode),
-    .rst_n_out (stream_sync_rst_n[6])
+    .clk           (core_clk),
+    .rst_n_in      (core_sync_rst_n),
+    .scan_mode     (scan_mode),
+    .rst_n_out     (stream_sync_rst_n[6]),
+    .rst_n_clocked ()
   );
 
   rast_reset_sync u_stream7_sync (
-    .clk       (core_clk),
-    .rst_n_in  (core_sync_rst_n),
-    .scan_mode (scan_mode),
-    .rst_n_out (stream_sync_rst_n[7])
+    .clk           (core_clk),
+    .rst_n_in      (core_sync_rst_n),
+    .scan_mode     (scan_mode),
+    .rst_n_out     (stream_sync_rst_n[7]),
+    .rst_n_clocked ()
   );
 
   // CORE RESET STRETCH
   always @(posedge core_clk) begin
-    if (!core_sync_rst_n) begin
+    if (!core_clocked_rst_n) begin
       stretch_count_q <= 4'd0;
     end else if (!stretch_count_q[3]) begin
       stretch_count_q <= stretch_count_q + 4'd1;
@@ -162,7 +188,7 @@ module rast_clocks (
   // Each tile has its own copy of the first stage, and each group of units
   // its own copy of the second, so that every copy can stand near its loads.
   always @(posedge core_clk) begin
-    if (!core_sync_rst_n) begin
+    if (!core_clocked_rst_n) begin
       tile_rst_n      <= 8'd0;
       logic_release_n <= 1'b0;
       logic_rst_n     <= 8'd0;

@@ -30,6 +30,10 @@ module rast_regs (
 
   localparam [7:0]  LANES    = `RAST_TILE_LANES;
   localparam [31:0] ID_VALUE = {16'h5241, 8'h01, LANES};
+  localparam [4:0]  RESET_CONTROL    = 5'h02;
+  localparam [31:0] RESET_SAMPLE_POS = 32'hEAA2_6E26;
+  localparam [31:0] RESET_SCISSOR    = 32'hFFFF_0000;
+  localparam [100:0] RESET_CONFIG    = {RESET_SCISSOR, RESET_SCISSOR, RESET_SAMPLE_POS, RESET_CONTROL};
 
   reg  [4:0]  control_q;
   reg  [31:0] sample_pos_q;
@@ -92,10 +96,10 @@ module rast_regs (
   // CONFIGURATION REGISTERS
   always @(posedge clk) begin
     if (!rst_n) begin
-      control_q    <= 5'h02;
-      sample_pos_q <= 32'hEAA2_6E26;
-      scissor_x_q  <= 32'hFFFF_0000;
-      scissor_y_q  <= 32'hFFFF_0000;
+      control_q    <= RESET_CONTROL;
+      sample_pos_q <= RESET_SAMPLE_POS;
+      scissor_x_q  <= RESET_SCISSOR;
+      scissor_y_q  <= RESET_SCISSOR;
     end else if (write) begin
       if (select[0] & strobe[0]) begin
         control_q <= data[4:0];
@@ -112,7 +116,10 @@ module rast_regs (
     end
   end
 
-  assign live_config = {scissor_y_q, scissor_x_q, sample_pos_q, control_q};
+  // The core sees the reset values from the edge on which the clocked reset
+  // falls, one edge before the registers take them, so that a write taken
+  // on that edge never reaches a triangle.
+  assign live_config = rst_n ? {scissor_y_q, scissor_x_q, sample_pos_q, control_q} : RESET_CONFIG;
 
   // WRITE RESPONSE
   // A configuration write is answered once the core reports the register

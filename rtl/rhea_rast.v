@@ -73,6 +73,7 @@ module rhea_rast (
   wire         reg_clk;
   wire         core_sync_rst_n;
   wire         reg_sync_rst_n;
+  wire         reg_clocked_rst_n;
   wire [7:0]   stream_sync_rst_n;
   wire [7:0]   tile_rst_n;
   wire [7:0]   logic_rst_n;       // west units, setup and buffer, walker, dispatch, repeaters 0 to 3
@@ -179,6 +180,7 @@ module rhea_rast (
     .reg_phase         (reg_phase),
     .core_sync_rst_n   (core_sync_rst_n),
     .reg_sync_rst_n    (reg_sync_rst_n),
+    .reg_clocked_rst_n (reg_clocked_rst_n),
     .stream_sync_rst_n (stream_sync_rst_n),
     .tile_rst_n        (tile_rst_n),
     .logic_rst_n       (logic_rst_n)
@@ -217,7 +219,7 @@ module rhea_rast (
   // REGISTERS
   rast_regs u_regs (
     .clk             (reg_clk),
-    .rst_n           (reg_sync_rst_n),
+    .rst_n           (reg_clocked_rst_n),
     .s_axil_awvalid  (s_axil_awvalid),
     .s_axil_awready  (awready),
     .s_axil_awaddr   (s_axil_awaddr),

@@ -76,7 +76,7 @@ reason = "a lockup latch at every tile hop of a scan chain holds the last bit fo
 scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
 modes = ["func"]
-reason = "both resets are asserted asynchronously and released through two-flop synchronizers"
+reason = "each reset clears two-flop synchronizers, whose unclocked output only forces ports low and clears the stream synchronizers, and whose clocked copy, cleared in its first stage only, resets every register on a clock edge"
 
 [[crossing]]
 scheme = "other"
