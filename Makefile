@@ -32,7 +32,7 @@ TILE_VIEW = $$([ -f $(TILE_LAYOUT)/rast_tile_slow.lib ] && echo $(TILE_LAYOUT)/r
         early-top power-sources bench bench-tile bench-top mutants mutants-tile mutants-top model design-files xcheck signoff versions \
         flat-timing flat-placed clock-insertion port-registers flat-timing-fault clock-insertion-fault ir-tiles ir-tiles-fault \
         power-ratios power-ratios-fault power-units power-units-fault netlist-shares netlist-shares-fault block-cells cell-account \
-        scan-shift scan-shift-tile scan-shift-top scan-shift-faults xcheck-netlist \
+        scan-shift scan-shift-tile scan-shift-top scan-shift-faults xcheck-netlist reset-arrival \
         handoff handoff-fault clean FORCE
 
 all: check
@@ -230,9 +230,10 @@ design-files:
 
 # Four-state simulation from reset, with the kit's cell models.
 # The second run leaves the resets high from the start, and must fail.
-XCHECK_SOURCES = -v $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+RTL_CELLS = -v $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
 	  -v $(CELL_MODELS)/asap7sc7p5t_AO_RVT_TT_201020.v -v $(CELL_MODELS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
-	  -v $(CELL_MODELS)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v rtl/models/fakeram7_64x256.v $(TOP_RTL) tb/reset_xcheck_tb.sv
+	  -v $(CELL_MODELS)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v rtl/models/fakeram7_64x256.v
+XCHECK_SOURCES = $(RTL_CELLS) $(TOP_RTL) tb/reset_xcheck_tb.sv
 
 xcheck:
 	@mkdir -p build
@@ -241,6 +242,28 @@ xcheck:
 	  echo "xcheck: the run without reset passed, so the check cannot see unknown outputs"; exit 1; \
 	else \
 	  grep -m1 'XCHECK FAIL' build/xcheck_fault.log; echo "xcheck: the run without reset fails, as it must"; \
+	fi
+
+# Register reset in mid-traffic, with CONTROL taking the reset one reg_clk edge after the other
+# configuration registers, as an uneven arrival would. The second run shows the register block's
+# live values to the core while its reset is asserted, and must fail.
+ARRIVAL_OUT = build/reset_arrival
+ARRIVAL_TB = tb/rhea_rast_tb_pkg.sv tb/reg_reset_arrival_tb.sv $(RTL_CELLS)
+ARRIVAL_MASK = rst_n ? {scissor_y_q, scissor_x_q, sample_pos_q, control_q} : RESET_CONFIG;
+
+reset-arrival:
+	@mkdir -p $(ARRIVAL_OUT)/rtl
+	$(SIMULATE) --top reg_reset_arrival_tb $(ARRIVAL_TB) $(TOP_RTL) > $(ARRIVAL_OUT)/arrival.log 2>&1 \
+	  || { tail -20 $(ARRIVAL_OUT)/arrival.log; exit 1; }
+	@grep 'register reset arrival' $(ARRIVAL_OUT)/arrival.log; grep -m1 'BENCH PASS' $(ARRIVAL_OUT)/arrival.log
+	@cp $(TOP_RTL) $(RTL_HEADERS) $(ARRIVAL_OUT)/rtl/
+	@grep -qF '$(ARRIVAL_MASK)' $(ARRIVAL_OUT)/rtl/rast_regs.v || { echo "reset-arrival: no view of the reset values to take out"; exit 1; }
+	@sed -i 's/$(ARRIVAL_MASK)/{scissor_y_q, scissor_x_q, sample_pos_q, control_q};/' $(ARRIVAL_OUT)/rtl/rast_regs.v
+	@if $(SIMULATE) --top reg_reset_arrival_tb $(ARRIVAL_TB) $(addprefix $(ARRIVAL_OUT)/,$(TOP_RTL)) \
+	    > $(ARRIVAL_OUT)/arrival_fault.log 2>&1; then \
+	  echo "reset-arrival: the run with the live values shown in reset passed, so the test cannot see a mix"; exit 1; \
+	else \
+	  grep -m1 'BENCH FAIL' $(ARRIVAL_OUT)/arrival_fault.log; echo "reset-arrival: the run with the live values shown in reset fails, as it must"; \
 	fi
 
 # THE PROJECT'S OWN CHECKS ON THE FINAL LAYOUTS
@@ -484,7 +507,7 @@ xcheck-netlist:
 # CONTINUOUS INTEGRATION
 # The steps run side by side as their inputs allow (the function checks beside the layout chain),
 # and each runs even after another fails, so that one landing shows every problem.
-CHECKS := design-files model xcheck mutants-tile synth-tile place-tile floorplan-tile eq-tile early-tile \
+CHECKS := design-files model xcheck reset-arrival mutants-tile synth-tile place-tile floorplan-tile eq-tile early-tile \
           synth-top place-top floorplan-top early-top mutants-top
 
 check:
@@ -496,7 +519,7 @@ check:
 # Both levels to GDS and their views, a whole sign-off run of each level (the tile ahead of the
 # top, whose levels check reads the tile's run), then the project's own checks on the layouts
 # that the runs exported. Every step runs, and the target fails if any of them failed.
-OWN_CHECKS := floorplan-tile floorplan-top eq-tile xcheck xcheck-netlist netlist-shares block-cells power-ratios ir-tiles \
+OWN_CHECKS := floorplan-tile floorplan-top eq-tile xcheck reset-arrival xcheck-netlist netlist-shares block-cells power-ratios ir-tiles \
               flat-timing clock-insertion scan-shift
 
 # SIGNOFF_ARGS=--release applies the release bars to both runs.

@@ -128,7 +128,7 @@ committed files, redoing a stage only when its inputs' content changes.
 |---|---|
 | `doc/` | the plan (specification, floorplan, clocking, RTL freeze), the interface note, the design review table, integration notes, power, IR and flat timing notes |
 | `rtl/` | the RTL, one module per file; `rtl/models/` holds the SRAM macro's simulation model |
-| `tb/` | the top-level testbench (twelve runs), the four-state reset bench and the scan shift bench |
+| `tb/` | the top-level testbench (twelve runs), the register reset arrival test, the four-state reset bench and the scan shift bench |
 | `model/` | the bit-exact reference model, its self-test and the directed case generator |
 | `tests/cases/` | directed cases written by the model |
 | `constraints/` | SDC by level and mode |
