@@ -592,4 +592,6 @@ Listed weaknesses, each with its figure:
   bars.
 * Setup, the walker's load stage and the tile's origin stage each carry their
   own Booth multiplier code, where one set of modules would serve all three.
-* Latency is 38 of the 40 cycles allowed (testbench latency run, S9).
+* Latency is at most 39 of the 40 cycles allowed, for a first block with all
+  four quarters accepted (plan, Throughput and latency); the testbench's
+  latency run measures 38.

@@ -424,9 +424,10 @@ emits 4 beats in 4 cycles, so 8 tiles give 2 blocks per cycle, and an edge
 block with rejected quarters takes fewer lane cycles. With 32 lanes a fully
 covered block takes 8 lane cycles and the rate halves, and skipped quarters
 count for twice as much. The throughput run gives 1502 blocks per kcycle at 32
-lanes, 3004 at 64-lane scale against the goal of 2000. The walker offers up to 8 blocks a
-cycle. The bench prints ``FIGURE blocks_per_kcycle`` and ``FIGURE lanes`` in the
-throughput run only.
+lanes. A 64-lane build is limited by the streams, which carry at most 2000
+blocks per kcycle at 4x. The walker offers up to 8 blocks a cycle. The bench
+prints ``FIGURE blocks_per_kcycle`` and ``FIGURE lanes`` in the throughput run
+only.
 
 .. list-table::
    :header-rows: 1
@@ -447,14 +448,22 @@ throughput run only.
      - 1
    * - band repeater, tile input
      - 2
-   * - tile: queue, origin, quarters, output
-     - 8 to 9
+   * - tile: queue 1, origin 2, lanes 2 for each accepted quarter, coverage
+       write and output 2
+     - 7 to 13
    * - total, of 40 allowed
-     - 37 to 38
+     - 33 to 39
 
-With 32 lanes a fully covered block takes two lane cycles a quarter. The
-testbench's latency run measures 38 cycles from the accepting cycle to the
-first ``blkN_valid`` (testbench on the RTL at commit ``250485e``).
+At 4x with 32 lanes every accepted quarter takes two lane cycles, and the first
+beat waits for the last of them, so the tile step is 5 cycles plus 2 for each
+accepted quarter of the first block. The worst figure is 39 cycles, for a
+first block with all four quarters accepted. The triangle (40, 40), (46, 41),
+(41, 46) pixels in 4x conservative mode, alone on an idle block, gives 39: the
+conservative bias accepts its fourth quarter, which covers no pixel. The
+testbench's latency run measures 38, its worst triangle having three quarters
+accepted in the second window. The figure holds when the first window walked
+holds a covered block, and grows with every window walked before one that
+does.
 
 Clocks and resets
 -----------------

@@ -59,7 +59,7 @@ C12 of both levels, byte-equal to those that sign-off runs S8 (tile) and S9
 | Register clock insertion, flat | at most 714 ps | 511.1 ps | 506.2 ps | `make clock-insertion` | met |
 | Skew over all 94,492 flops and the SRAM clock pins, flat | at most 100 ps | 82.3 ps | 62.9 ps | `make clock-insertion` | met |
 | Throughput at 32 lanes (the requirement scaled to the built lane count) | at least 1,000 blocks per kcycle; 1,502 for 1.1 | 1,502 | 1,502 | bench, throughput run | met |
-| Latency, accept to first beat | at most 40 cycles | 38 cycles | 38 cycles | bench, latency run | met |
+| Latency, accept to first beat | at most 40 cycles | 39 cycles worst, 38 in the latency run | 39 cycles worst, 38 in the latency run | plan (Throughput and latency), bench, latency run | met |
 | Idle standard-cell power | at most 15% of full load | 8.73% (14.09 of 161.40 mW) | 9.88% (12.00 of 121.37 mW) | `make power-ratios` | met |
 | Quarter-load standard-cell power | at most 45% of full load | 39.32% (63.46 of 161.40 mW) | 41.04% (49.81 of 121.37 mW) | `make power-ratios` | met |
 | SRAM enables on idle cycles | low on every cycle | low on every cycle | low on every cycle | `make power-ratios` | met |
@@ -155,7 +155,7 @@ Not done:
 - The datapath candidates of the cost-down were not tried: one set of Booth
   multiplier modules for setup, the walker's load stage and the tile's origin
   stage, and setup and walker-load multipliers shared across the 4-cycle
-  triangle interval (latency 38 of 40 cycles). The top keeps synthesis's
+  triangle interval (latency at most 39 of 40 cycles). The top keeps synthesis's
   default clock gate groups (1,536 gates on 9,684 flops), because groups of 20
   cost it 73 ps of setup at the clock tree stage (record `cost_down`).
 - The removal of hold buffers from the routed databases was sized on copies of
