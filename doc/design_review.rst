@@ -277,3 +277,35 @@ the interface note and the clock RTL, in every mode and reset case.
        that ``scan_mode`` changes only while both resets are asserted
      - testbench test ``reset_both`` (in the reset_reg run), which also made
        the note state the exact edge of the restart
+
+After release 1.1
+-----------------
+
+This came from a reading of the reset tree after release 1.1, not from a
+review round.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R21. The register reset's synchronizer output clears without a clock
+       and was the register block's synchronous reset, so it reached the
+       configuration registers' data and enable logic unevenly. With CONTROL
+       at 2x and the others programmed, a fall just before a ``reg_clk``
+       edge could leave CONTROL programmed and the rest at reset for one
+       cycle, and the core loaded that mix into a free copy for later
+       triangles. The core reset tree and the divider's toggle used their
+       synchronizers the same way
+     - high
+     - every register of the top takes its reset from a clocked copy of its
+       domain's reset (second chain in ``rast_reset_sync``, last stage
+       without a clear), the register block shows the core the reset values
+       while that copy is low, and the unclocked outputs only force ports low
+       and clear the stream synchronizers (plan, Clocks and resets)
+     - ``make reset-arrival`` (CONTROL's reset one ``reg_clk`` edge late;
+       fails on the RTL before the change), the crossing check's list of
+       reset chains, the locked testbench's reset runs

@@ -700,6 +700,16 @@ placement stage. Cells are synthesized cells; area is the die.
      - 0 (router)
      - 48,595 and 36,629, 572.832 x 272.700
      - ``cost_down``
+   * - C13
+     - top, registers reset on clock edges (``dd65761``); tile rebuilt from C12's inputs
+     - GDS; sign-off S10 (tile), S11 (top)
+     - +16.8 (top), +33.1 (tile)
+     - 0 (router)
+     - +7.4 (top), +3.1 (tile)
+     - 0 (router)
+     - 0 (router)
+     - 48,297 and 36,629, 572.832 x 272.700
+     - ``clocked_resets``
 
 From R1 on, slack is the sign-off command's (setup at SS, hold at FF, every mode and corner)
 unless marked as the router's own reading, and DRC is the sign-off deck's count. Runs R1 to
@@ -724,6 +734,13 @@ and ``248f2ed`` each rebuilt C12 from a clean clone, both final DEFs
 byte-equal, and signed off both levels; the first missed the hand-off timing
 fault, and the second, of the strengthened check, is release 1.1 (record
 ``release_1_1``).
+
+Run C13 laid out the top at 8 threads after the register reset change, with
+the tile rebuilt at 8 threads from inputs unchanged since C12. Sign-off run S10
+judged its tile (``SIGNOFF PASS``) and S11 its top, failing only the record
+check on the number of excepted endpoints, which the change raises in shift
+mode; that figure and the top's others were then recorded (record
+``clocked_resets``).
 
 The CI runs of the landing, with short excerpts of the sign-off command's
 reports, are in ``landing_checks``.

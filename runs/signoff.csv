@@ -22,16 +22,16 @@ rhea_rast,bench_latency_cycles,38
 rhea_rast,bench_workload_from_ns,309
 rhea_rast,bench_workload_to_ns,3138
 rhea_rast,block_rate_at_64_lanes,3004
-rhea_rast,cell_area_um2,9752.17
+rhea_rast,cell_area_um2,9722.69
 rhea_rast,core_area_um2,154390
 rhea_rast,die_area_um2,156211
-rhea_rast,excepted_endpoints,342
+rhea_rast,excepted_endpoints,768
 rhea_rast,exceptions,8
-rhea_rast,hold_slack_ns,0.007265
+rhea_rast,hold_slack_ns,0.007426
 rhea_rast,max_delays_ns,5.943
 rhea_rast,period_ns,0.943
-rhea_rast,power_mw,136.761
-rhea_rast,setup_slack_ns,0.015752
-rhea_rast,synth_cells,48595
+rhea_rast,power_mw,136.982
+rhea_rast,setup_slack_ns,0.016804
+rhea_rast,synth_cells,48297
 rhea_rast,timed_endpoints,50844
-rhea_rast,wire_length_um,688127
+rhea_rast,wire_length_um,676798
