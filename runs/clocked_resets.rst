@@ -163,3 +163,25 @@ Before and after
 The flat figures and the block's cell count are from ``make flat-timing``,
 ``make clock-insertion`` and ``make block-cells`` on S11's exports. The skew
 rose by 21 ps within its 100 ps limit. It was not looked into further.
+
+Run from a clean clone
+----------------------
+
+A clean clone of ``479f383`` with an empty ``build/`` ran ``make views-tile``
+and ``make final-top views-top power-sources`` at 8 threads, then ``make
+signoff SIGNOFF_ARGS=--release JOBS=12`` beside ``make handoff THREADS=3``,
+then the fault targets of netlist shares, clock insertion, flat timing, IR at
+the tile placements, power ratios and the hand-off views. Both final DEFs were
+byte-equal to those that S10 and S11 judged. It took 61 minutes::
+
+    SIGNOFF PASS rast_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS rhea_rast: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+``make signoff`` and ``make handoff`` ended with exit status 0, every project
+check passed (full load 121.599 mW, idle 9.91%, quarter load 41.00%, IR at the
+tile placements worst 1.758%, flat timing and clock insertion, scan shift with
+top chains of 11,808 to 11,817 flops), and every fault target failed on its bad
+input, as it must. The lock check is not applicable in a clone without the
+locked limits beside it; ``signoff lock`` in the project's checkout gave
+``LOCK PASS``. ``.ci/run`` on a clean clone of ``479f383`` with an empty
+``HOME`` passed in 15 min 51 s.

@@ -11,73 +11,82 @@ faces. The target is ASAP7 at 1.06 GHz (943 ps) at SS, 0.63 V, 100 C.
 
 ![Routed block](doc/images/rhea_rast_routed.png)
 
-The picture is the routed block of release 1.1 (`rhea_rast`, 572.832 x
-272.700 um, with its eight tiles and three SRAMs), layout run C12 of `runs/`,
-which the release run rebuilt byte-equal. The routed tile is
+The picture is the routed block (`rhea_rast`, 572.832 x 272.700 um, with its
+eight tiles and three SRAMs), layout run C13 of `runs/`. The routed tile is
 `doc/images/rast_tile_routed.png`.
 
-**Status: release 1.1 (commit `248f2ed`, tag `release-1.1`) is signed off.**
-From a clean clone of `248f2ed` with an empty `build/`, `make signoff
-SIGNOFF_ARGS=--release` rebuilt both levels to GDS and ran the whole sign-off
-of each level with the release bars: `SIGNOFF PASS rast_tile` (27 passed) and
-`SIGNOFF PASS rhea_rast` (29 passed). Every project check passed, and `make
-handoff` built and read back every hand-off view (record `release_1_1` in
-`runs/`). Nothing is open against a target, and `signoff/pending` is empty.
-The commits after `248f2ed` change records, documents and one layout
-procedure (`57e9457`, the SRAM clock join reads the master's type), and both
-levels rebuilt at the head are byte-equal to the release's layouts.
+**Status: the head is signed off.** From a clean clone of `479f383` with an
+empty `build/`, `make signoff SIGNOFF_ARGS=--release` rebuilt both levels to
+GDS and ran the whole sign-off of each level with the release bars:
+`SIGNOFF PASS rast_tile` (27 passed) and `SIGNOFF PASS rhea_rast`
+(29 passed). Every project check passed, and `make handoff` built and
+read back every hand-off view (record `clocked_resets` in `runs/`). Nothing is
+open against a target, and `signoff/pending` is empty. The commits after
+`479f383` change records and documents only.
 
-Release 1.1 is a cost-down of release 1.0. It keeps the function, the
-interface, the constraints on the chip's side and the RTL, and takes out what
+The head differs from release 1.1 (commit `248f2ed`) in one RTL change: every
+register of the top takes its reset on a clock edge of its domain, and the
+core sees the reset configuration from that edge (plan, Clocks and resets, and
+RTL freeze). In release 1.1 a register reset that fell close to a `reg_clk`
+edge could reach some configuration registers before the edge and others after
+it, and a triangle accepted a few cycles later could be rasterized with a
+configuration that was never written. `make reset-arrival` tests that case and
+fails on release 1.1's RTL. The tile is unchanged, and the top was laid out
+again (layout run C13).
+
+Release 1.1 was a cost-down of release 1.0. It kept the function, the
+interface, the constraints on the chip's side and the RTL, and took out what
 the layout flow added rather than what the function needs: 397,903 routed
 cells against 476,232, and 121.37 mW of standard-cell power at full load
 against 161.40 mW (records `cell_account` and `cost_down`). The RTL was frozen
-at commit `185bee6`; four changes after the freeze are listed in
+at commit `185bee6`; five changes after the freeze are listed in
 `doc/plan.rst` (RTL freeze).
 
-Release 1.0 (commit `7f9f34e`, tag `release-1.0`) stays buildable: check out
-that commit with an empty `build/` and run `make signoff
-SIGNOFF_ARGS=--release` (record `release` in `runs/`).
+Releases 1.0 (commit `7f9f34e`) and 1.1 (commit `248f2ed`) stay buildable:
+check out the commit with an empty `build/` and run `make signoff
+SIGNOFF_ARGS=--release` (records `release` and `release_1_1` in `runs/`).
 
 ## Targets
 
-Each column is a release run from a clean clone: the sign-off command's runs
-of both levels and the project's checks on the layouts that they exported, at
-commit `7f9f34e` for 1.0 and `248f2ed` for 1.1. The 1.1 layouts are layout run
-C12 of both levels, byte-equal to those that sign-off runs S8 (tile) and S9
-(top) judged first.
+Each figure column is a run from a clean clone: the sign-off command's runs of
+both levels with the release bars and the project's checks on the layouts that
+they exported, at commit `248f2ed` for release 1.1 (layout run C12) and at
+`479f383` for the head (layout run C13, whose final DEFs of both levels the run rebuilt
+byte-equal to those that sign-off runs S10 and S11 judged first). Release 1.0's figures are in record
+`release`.
 
-| Target | Limit | 1.0, release run | 1.1, release run | Source | 1.1 |
+| Target | Limit | 1.1, release run | Head, run of `479f383` | Source | Head |
 |---|---|---|---|---|---|
-| Routed standard cells in the block, taps and fill apart | at most 400,000 (1.1) | 476,232 | 397,903 (tile 41,575, top 65,311 with the tile instances) | `make block-cells` | met |
-| Standard-cell power at full load, SS, the same full-load stream | at most 145 mW (1.1) | 161.40 mW | 121.37 mW | `make power-ratios` | met |
-| Tile setup and hold, every mode and corner | not negative | setup +17.4 ps (func SS), hold +12.1 ps (func FF) | setup +33.1 ps (func SS), hold +3.1 ps (func FF) | sign-off, tile | met |
-| Top setup and hold, every mode and corner (tile by its views) | not negative | setup 0.0 ps (func SS, at a lockup latch's D pin, where the latch borrows time), stream outputs +162.6 ps, hold +15.0 ps (func FF), stream outputs' hold +43.8 ps (FF) | setup +15.8 ps (func SS), stream outputs +187.3 ps, hold +7.3 ps (func FF), stream outputs' hold +48.0 ps (FF) | sign-off, top | met |
-| Top setup at an edge-triggered flop, func SS | not negative | +52.3 ps (`u_input.gap_q[0]`) | +103.6 ps (`u_input.tri_ready`) | `make flat-timing` | met |
-| Flat setup and hold across both levels | not negative | func SS setup 0.0 ps (lockup latch), func FF hold +3.0 ps, shift FF hold +2.8 ps | func SS setup +20.2 ps (lockup latch), func FF hold +3.1 ps, shift FF hold +3.1 ps | `make flat-timing` | met |
-| Core clock insertion, flat | at most 595 ps | 565.7 ps | 531.4 ps | `make clock-insertion` | met |
-| Register clock insertion, flat | at most 714 ps | 511.1 ps | 506.2 ps | `make clock-insertion` | met |
-| Skew over all 94,492 flops and the SRAM clock pins, flat | at most 100 ps | 82.3 ps | 62.9 ps | `make clock-insertion` | met |
+| Routed standard cells in the block, taps and fill apart | at most 400,000 (1.1) | 397,903 (tile 41,575, top 65,311 with the tile instances) | 397,096 (tile 41,575, top 64,504 with the tile instances) | `make block-cells` | met |
+| Standard-cell power at full load, SS, the same full-load stream | at most 145 mW (1.1) | 121.37 mW | 121.60 mW | `make power-ratios` | met |
+| Tile setup and hold, every mode and corner | not negative | setup +33.1 ps (func SS), hold +3.1 ps (func FF) | setup +33.1 ps (func SS), hold +3.1 ps (func FF) | sign-off, tile | met |
+| Top setup and hold, every mode and corner (tile by its views) | not negative | setup +15.8 ps (func SS), stream outputs +187.3 ps, hold +7.3 ps (func FF), stream outputs' hold +48.0 ps (FF) | setup +16.8 ps (func SS, at a lockup latch), outputs +147.7 ps, hold +7.4 ps (func FF), stream outputs' hold +47.6 ps (FF) | sign-off, top | met |
+| Top setup at an edge-triggered flop, func SS | not negative | +103.6 ps (`u_input.tri_ready`) | +91.3 ps (`u_input.gap_q[0]`) | `make flat-timing` | met |
+| Flat setup and hold across both levels | not negative | func SS setup +20.2 ps (lockup latch), func FF hold +3.1 ps, shift FF hold +3.1 ps | func SS setup +36.2 ps (a stream synchronizer's release), func FF hold +3.1 ps, shift FF hold +3.1 ps | `make flat-timing` | met |
+| Core clock insertion, flat | at most 595 ps | 531.4 ps | 542.7 ps | `make clock-insertion` | met |
+| Register clock insertion, flat | at most 714 ps | 506.2 ps | 498.9 ps | `make clock-insertion` | met |
+| Skew over all flops and the SRAM clock pins, flat | at most 100 ps | 62.9 ps (94,492 flops) | 83.7 ps (94,498 flops) | `make clock-insertion` | met |
 | Throughput at 32 lanes (the requirement scaled to the built lane count) | at least 1,000 blocks per kcycle; 1,502 for 1.1 | 1,502 | 1,502 | bench, throughput run | met |
 | Latency, accept to first beat | at most 40 cycles | 39 cycles worst, 38 in the latency run | 39 cycles worst, 38 in the latency run | plan (Throughput and latency), bench, latency run | met |
-| Idle standard-cell power | at most 15% of full load | 8.73% (14.09 of 161.40 mW) | 9.88% (12.00 of 121.37 mW) | `make power-ratios` | met |
-| Quarter-load standard-cell power | at most 45% of full load | 39.32% (63.46 of 161.40 mW) | 41.04% (49.81 of 121.37 mW) | `make power-ratios` | met |
+| Idle standard-cell power | at most 15% of full load | 9.88% (12.00 of 121.37 mW) | 9.91% (12.06 of 121.60 mW) | `make power-ratios` | met |
+| Quarter-load standard-cell power | at most 45% of full load | 41.04% (49.81 of 121.37 mW) | 41.00% (49.86 of 121.60 mW) | `make power-ratios` | met |
 | SRAM enables on idle cycles | low on every cycle | low on every cycle | low on every cycle | `make power-ratios` | met |
-| SLVT share of cells | at most 28% | 3.5% (tile 0%, top 19.3%) | 2.7% (tile 0%, top 16.3%) | `make netlist-shares` | met |
+| SLVT share of cells | at most 28% | 2.7% (tile 0%, top 16.3%) | 3.4% (tile 0%, top 21.1%) | `make netlist-shares` | met |
 | Flops behind clock gates | at least 90% | 99.5% (tile 100%, top 94.9%) | 99.5% (tile 100%, top 94.9%) | `make netlist-shares` | met |
-| Static IR drop per rail, each tile placement, at 1.25 times full load | at most 3% | 2.00% (u_tile5 VDD), 2.38% for the top's worst plus the tile's worst anywhere | 1.56% (u_tile5 VDD); 1.65% at the top's own worst pin; 2.09% for the top's worst plus the tile's worst anywhere | `make ir-tiles` | met |
-| Tile IR drop, own share | at most 0.8% | 0.40% VDD, 0.38% VSS, at 14.07 mW | 0.27% VDD, 0.27% VSS, at 9.87 mW | sign-off, tile | met |
-| Top IR drop, own share | at most 1.6% | 1.46% VDD, 1.43% VSS | 1.29% VDD, 1.32% VSS | sign-off, top | met |
+| Static IR drop per rail, each tile placement, at 1.25 times full load | at most 3% | 1.56% (u_tile5 VDD); 1.65% at the top's own worst pin; 2.09% for the top's worst plus the tile's worst anywhere | 1.56% (u_tile5 VDD); 1.76% at the top's own worst pin; 2.23% for the top's worst plus the tile's worst anywhere | `make ir-tiles` | met |
+| Tile IR drop, own share | at most 0.8% | 0.27% VDD, 0.27% VSS, at 9.87 mW | 0.27% VDD, 0.27% VSS, at 9.87 mW | sign-off, tile | met |
+| Top IR drop, own share | at most 1.6% | 1.29% VDD, 1.32% VSS | 1.41% VDD, 1.26% VSS | sign-off, top | met |
 | DRC, LVS | sign-off | 0 violations judged and LVS pass at both levels | 0 violations judged and LVS pass at both levels | sign-off, both levels | met |
 | Coverage | 90% lines and branches | 100% and 100% at both levels | 100% and 100% at both levels | sign-off, both levels | met |
 | Mutants | 85% of 30, 70% of 20 in control | tile 93% and 90%; top 90% and 90% | tile 93% and 90%; top 90% and 90% | sign-off, both levels | met |
-| Scan shift, every chain | exact length and inversion | tile 8 chains of 1,325 or 1,326 flops; top 8 chains of 11,807 to 11,816 | tile 8 chains of 1,325 or 1,326 flops; top 8 chains of 11,807 to 11,816 | `make scan-shift` | met |
+| Register reset arriving unevenly | every triangle with the programmed or the reset configuration | not met (fails `make reset-arrival`) | passes | `make reset-arrival` | met |
+| Scan shift, every chain | exact length and inversion | tile 8 chains of 1,325 or 1,326 flops; top 8 chains of 11,807 to 11,816 | tile 8 chains of 1,325 or 1,326 flops; top 8 chains of 11,808 to 11,817 | `make scan-shift` | met |
 | Four-state reset on the netlists | no control output unknown | none unknown; the unreset run fails | none unknown; the unreset run fails | `make xcheck-netlist` | met |
-| Tile outline | 3:2 at 58% starting utilization (1.1: of the new netlist) | 142.992 x 95.310 um, 58.04% | 138.672 x 92.610 um, 58.03% | `make floorplan-tile` | met |
-| Top outline | from the tiles, channels of at most 12 um and the band's cut | 590.112 x 278.100 um | 572.832 x 272.700 um, 4.32 um channels, 82.08 um band | `make floorplan-top` | met |
-| Tile synthesized cells | at most 54,000 (estimate 27,000) | 38,974 | 36,629 | synthesis | met, estimate exceeded |
-| Top synthesized cells | at most 35,000 x 1.5 | 48,610 | 48,595 | synthesis | within the size bar, estimate exceeded |
-| Die area | tile at most 13,630 um2, top at most 164,200 um2 | 13,628.6 and 164,110 um2 | 12,842.4 and 156,211 um2 | sign-off, both levels | met |
+| Tile outline | 3:2 at 58% starting utilization (1.1: of the new netlist) | 138.672 x 92.610 um, 58.03% | 138.672 x 92.610 um, 58.03% | `make floorplan-tile` | met |
+| Top outline | from the tiles, channels of at most 12 um and the band's cut | 572.832 x 272.700 um, 4.32 um channels, 82.08 um band | 572.832 x 272.700 um, 4.32 um channels, 82.08 um band | `make floorplan-top` | met |
+| Tile synthesized cells | at most 54,000 (estimate 27,000) | 36,629 | 36,629 | synthesis | met, estimate exceeded |
+| Top synthesized cells | at most 35,000 x 1.5 | 48,595 | 48,297 | synthesis | within the size bar, estimate exceeded |
+| Die area | tile at most 13,630 um2, top at most 164,200 um2 | 12,842.4 and 156,211 um2 | 12,842.4 and 156,211 um2 | sign-off, both levels | met |
 
 ## Using the repository
 
@@ -140,7 +149,10 @@ committed files, redoing a stage only when its inputs' content changes.
 
 ## Open items
 
-Release 1.1 (record `cost_down`) met every target. Its changes: the count of
+The head meets every target (record `clocked_resets`). Release 1.1 (record
+`cost_down`) met every target too, but let a triangle take a mix of programmed
+and reset configuration when the register reset arrived unevenly, which the
+head mends. Release 1.1's changes: the count of
 release 1.0's cells by unit and stage (`make cell-account`, record
 `cell_account`); the router's noise cures left out; tile clock gates on groups
 of up to 20 registers with the buffer behind each sized by its load; scan
@@ -165,9 +177,17 @@ Not done:
 Listed weaknesses:
 
 - Both levels remain far above the requirements' cell estimate of about
-  234,000 in the block (tile 41,575 against 27,000, top 65,311 against
+  234,000 in the block (tile 41,575 against 27,000, top 64,504 against
   17,500), within their synthesized size bars.
-- Hold margins are thin: +3.1 ps at FF in the tile and in flat timing, +7.3 ps
+- The top's new layout (C13) has 83.7 ps of flat skew against 62.9 ps in
+  release 1.1, within the 100 ps limit, between `u_pb_ram0`'s clock pin and a
+  flop of `u_tile4`, and 21.1% SLVT cells at the top against 16.3%. Neither
+  was looked into.
+- The register reset arrival test models an uneven arrival by forcing CONTROL
+  for one edge. On the head's RTL it shows that the core never sees such a
+  mix. That no mix arises in the first place rests on the clocked copy being a
+  timed net, which sign-off's timing checks cover, not on a simulation.
+- Hold margins are thin: +3.1 ps at FF in the tile and in flat timing, +7.4 ps
   at the top, since the routed stages aim at 2 ps. Release 1.0 stood at +3.0 ps
   flat.
 - The top's hold cells move by thousands from one layout of the top to the
