@@ -8,18 +8,18 @@ between the two tile rows. These notes give what the chip team needs to place,
 clock, constrain, power and test it. The behaviour at the ports is in the
 interface note, which these notes do not repeat.
 
-Every figure names the run that made it. This is release 1.1, commit
-``248f2ed``, a cost-down of release 1.0 with the same RTL, ports, interface and
-constraints on the chip's side. Its release run, from a clean clone, rebuilt
-both levels, signed both off (``SIGNOFF PASS rast_tile`` and ``SIGNOFF PASS
-rhea_rast`` with the release bars), ran the project's checks and built the
-hand-off views (run record Release 1.1). Its layouts are byte-equal to layout
-C12 of both levels, which sign-off runs S8 (tile) and S9 (top) judged first
-(run record Cost-down runs for release 1.1), so the figures below marked S8 or
-S9 are the release run's too. The top's sign-off power and IR drop are the
-release run's own, because S9 left the tiles out of them. Release 1.0 (commit
-``7f9f34e``, tag ``release-1.0``) is described by these notes at that commit
-and by the run record Release 1.0.
+Every figure names the run that made it. The figures below come from
+release 1.1, commit ``248f2ed``, whose layouts are layout C12 of both levels,
+judged by sign-off runs S8 (tile) and S9 (top) and rebuilt byte-equal by its
+release run (run record Release 1.1). The present design differs from it in
+one RTL change at the top: every register takes its reset on a clock edge of
+its domain (plan, Clocks and resets). The tile is unchanged. The top was laid
+out again as layout C13 and signed off by a clean-clone run of ``479f383``
+(run record Clocked resets), whose figures for the top (timing, clock
+insertion, power and IR) differ slightly from those below and are given in
+the README's targets table and in that record. Release 1.0 (commit
+``7f9f34e``) is described by these notes at that commit and by the run record
+Release 1.0.
 
 Views
 -----
