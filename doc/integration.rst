@@ -176,8 +176,10 @@ Clocks
 ``clk`` is the only functional clock port (943 ps). The register clock
 ``reg_clk`` is made inside the block by removing every other ``clk`` pulse, so
 the AXI4-Lite port runs at 530 MHz on ``clk`` rising edges. ``reg_phase`` is
-high in the ``clk`` cycle that ends on a ``reg_clk`` rising edge, and a master
-on ``clk`` launches and samples the AXI4-Lite signals on those edges. The
+high in the ``clk`` cycle that ends on a ``reg_clk`` rising edge, except for
+the edge that ``reg_clk`` can still pass after both resets are asserted
+(interface note, Resets), and a master on ``clk`` launches and samples the
+AXI4-Lite signals on those edges. The
 constraints define ``reg_clk`` as a generated clock (edges 1, 2 and 5 of
 ``clk``) on ``u_clocks.u_reg_root.u_cell/Y``.
 
@@ -399,7 +401,9 @@ short:
        release meets the synchronizer's setup window)
    * - both
      - both of the above, ``reg_clk`` stops
-     - first ``reg_clk`` edge with the fourth ``clk`` edge
+     - ``reg_phase`` first rises on the third ``clk`` edge and ``reg_clk`` next
+       rises with the fourth; an edge that ``reg_clk`` still passes after the
+       assertion can come after the release, unshown by ``reg_phase``
 
 A reset must be held low while ``clk`` runs. Either reset may be as short as
 one ``clk`` cycle. The block stretches the synchronized core reset to at least

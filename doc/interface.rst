@@ -352,9 +352,11 @@ Clocks
 ``reg_clk`` is ``clk`` gated every other cycle, so every ``reg_clk`` rising edge
 is a ``clk`` rising edge and ``reg_clk`` runs at 530 MHz with a high phase of
 one half ``clk`` period. ``reg_phase`` is high in the ``clk`` cycle that ends
-on a ``reg_clk`` rising edge. A master on ``clk`` samples the AXI4-Lite outputs
-and launches its inputs on those edges. ``reg_clk`` keeps running through
-either reset alone and stops only while both resets are asserted.
+on a ``reg_clk`` rising edge, except for the edge that ``reg_clk`` can still
+pass after both resets are asserted (Resets). A master on ``clk`` samples the
+AXI4-Lite outputs and launches its inputs on those edges. ``reg_clk`` keeps
+running through either reset alone and stops only while both resets are
+asserted.
 
 Resets
 ------
@@ -393,9 +395,12 @@ second ``clk`` edge after the assertion, or at most twice, up to the third,
 when the assertion meets a ``clk`` edge's setup window, with ``reg_phase`` and
 every AXI4-Lite output already low. After either is released, the divider's
 synchronizer releases on the second ``clk`` edge, ``reg_phase`` first rises on
-the third, and the first ``reg_clk`` rising edge comes with the fourth ``clk``
-rising edge. The AXI4-Lite outputs are low throughout, so no handshake can
-complete on the first ``reg_clk`` edge after the release.
+the third, and ``reg_clk`` next rises with the fourth ``clk`` rising edge. When
+a reset is released before the edge that ``reg_clk`` still passes, that edge
+is the first ``reg_clk`` edge after the release, although ``reg_phase`` does
+not show it, and it counts among the edges of Register reset alone. The
+AXI4-Lite outputs are low throughout, so no handshake can complete on the
+first ``reg_clk`` edge after the release.
 
 Modes
 -----

@@ -150,9 +150,7 @@ committed files, redoing a stage only when its inputs' content changes.
 ## Open items
 
 The head meets every target (record `clocked_resets`). Release 1.1 (record
-`cost_down`) met every target too, but let a triangle take a mix of programmed
-and reset configuration when the register reset arrived unevenly, which the
-head mends. Release 1.1's changes: the count of
+`cost_down`) met every target too. Release 1.1's changes: the count of
 release 1.0's cells by unit and stage (`make cell-account`, record
 `cell_account`); the router's noise cures left out; tile clock gates on groups
 of up to 20 registers with the buffer behind each sized by its load; scan
