@@ -185,3 +185,45 @@ input, as it must. The lock check is not applicable in a clone without the
 locked limits beside it; ``signoff lock`` in the project's checkout gave
 ``LOCK PASS``. ``.ci/run`` on a clean clone of ``479f383`` with an empty
 ``HOME`` passed in 15 min 51 s.
+
+The register clock's last edge after both resets
+------------------------------------------------
+
+The interface note said that after both resets the first ``reg_clk`` edge
+comes with the fourth ``clk`` edge after the release, and that ``reg_phase`` is
+high before every ``reg_clk`` edge. Reading the divider's clocked toggle gave
+a case where neither holds: the toggle takes its reset on a ``clk`` edge while
+``reg_phase`` falls at once, so the edge that ``reg_clk`` still passes can come
+after a short reset is released.
+
+The four-state simulator ran ``rast_clocks`` alone, with its reset
+synchronizers, clock gate and roots and the kit's cell models, at
+``9dfa764``'s RTL (unchanged since ``dd65761``). ``rst_n`` was held low
+throughout and ``scan_mode`` at 0; ``reg_rst_n`` was released early and then,
+after ``reg_clk`` rose on ``clk`` edge k = 14, pulsed low from 200 ps after
+edge k to 200 ps after edge k+1 at a 1 ns ``clk`` period. The testbench was a
+throwaway and is not in the repository. What it printed, by ``clk`` edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - What was seen
+   * - k+2 (16)
+     - ``reg_clk`` rises with ``reg_phase`` low before it; the register
+       block's clocked reset falls
+   * - k+4 (18)
+     - ``reg_phase`` first rises
+   * - k+5 (19)
+     - ``reg_clk`` rises; the clocked and unclocked register resets release
+   * - k+7 (21)
+     - ``reg_clk`` rises
+
+The AXI4-Lite readies were not in this run. With the registers reset on k+5
+they rise on k+7, the third ``reg_clk`` edge after the release when k+2 is
+counted, as Register reset alone gives. No AXI4-Lite output is high before
+k+5, so no handshake can use the edge at k+2, and the design was left as it
+is. The interface note (Clocks, and Resets, Both resets) and the integration
+notes (Clocks, and the reset table) now name the edge (commit ``9dfa764``).
+``.ci/run`` on a clean clone of ``9dfa764`` with an empty ``HOME`` passed in
+17 min 34 s.
